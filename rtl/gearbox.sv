@@ -1,0 +1,71 @@
+// Packs 66-bit blocks into WIDTH-bit output words, first bit in the most significant place.
+module gearbox #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  input  logic [65:0]      in_block,
+  output logic             in_ready,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data
+);
+
+  // A new block is taken while at most 2 * WIDTH - 2 bits wait, so the buffer never holds
+  // fewer than WIDTH bits when the input keeps up and no output cycle is lost.
+  localparam int BUFFER_BITS = 66 + 2 * WIDTH - 2;
+  localparam int FILL_BITS = $clog2(BUFFER_BITS + 1);
+  localparam int SHIFT_BITS = $clog2(2 * WIDTH);
+  localparam logic [FILL_BITS-1:0] BLOCK_BITS = FILL_BITS'(66);
+  localparam logic [FILL_BITS-1:0] WORD_BITS = FILL_BITS'(WIDTH);
+  localparam logic [FILL_BITS-1:0] READY_LIMIT = FILL_BITS'(BUFFER_BITS - 66);
+
+  logic [BUFFER_BITS-1:0] buffer;
+  logic [FILL_BITS-1:0]   fill;
+  logic                   accept;
+  logic                   emit;
+  logic [SHIFT_BITS-1:0]  shift;
+  logic [BUFFER_BITS-1:0] placed;
+  logic [BUFFER_BITS-1:0] merged;
+  logic [FILL_BITS-1:0]   next_fill;
+
+  assign accept = in_valid && in_ready;
+  assign emit = (fill >= WORD_BITS);
+
+  // INSERT AND SHIFT
+  // The fill is always even and below 2 * WIDTH when a block is taken, which keeps the
+  // insertion shifter to SHIFT_BITS - 1 stages.
+  assign shift = {fill[SHIFT_BITS-1:1], 1'b0};
+  assign placed = {in_block, {(BUFFER_BITS - 66){1'b0}}} >> shift;
+  assign merged = accept ? (buffer | placed) : buffer;
+
+  // The ready flag is registered from the next fill, so it equals (fill <= READY_LIMIT)
+  // without a compare on the path to the block source.
+  assign next_fill = fill + (accept ? BLOCK_BITS : '0) - (emit ? WORD_BITS : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer <= '0;
+      fill <= '0;
+      in_ready <= 1'b1;
+    end else begin
+      buffer <= emit ? (merged << WIDTH) : merged;
+      fill <= next_fill;
+      in_ready <= (next_fill <= READY_LIMIT);
+    end
+  end
+
+  // OUTPUT WORD
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else begin
+      out_valid <= emit;
+      if (emit) begin
+        out_data <= buffer[BUFFER_BITS-1 -: WIDTH];
+      end
+    end
+  end
+
+endmodule
