@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 4
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+WORK := $(abspath $(BUILD))/cbr_demap
+RESULTS := $(WORK)/results
+REPORTS := $(WORK)/reports
+LOGS := $(WORK)/logs
+FLOORPLAN := $(WORK)/floorplan
+STAMPS := $(WORK)/stamps
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+MACROS := fakeregfile_32x46 fakeram7_256x32 fakeram_256x64
+SDC := constraints/cbr_demap_func.sdc constraints/cbr_demap_shift.sdc
+
+# The platform sets its own list, so the flop without a scan twin is barred here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK) \
+	RESULTS_DIR=$(RESULTS) \
+	REPORTS_DIR=$(REPORTS) \
+	LOG_DIR=$(LOGS) \
+	OBJECTS_DIR=$(WORK)/objects \
+	FLOORPLAN_DIR=$(FLOORPLAN) \
+	VERILOG_FILES="$(abspath $(RTL))" \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+STAGE := $(PYTHON) flow/stage.py
+
+# The fast corner reads the typical SRAM views again under a library name of their own.
+FAST_MACRO_LIBS := mkdir -p $(WORK)/lib && for name in $(MACROS); do \
+	sed "1s/^library(\(.*\))/library(\1_fast)/" $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$name.lib > $(WORK)/lib/$${name}_fast.lib || exit 1; done
+FLOW_FILES := flow/config.mk flow/stage.py $(SDC)
+
+.PHONY: synth floorplan global-place place cts route final ci-flow check-flow check-floorplan check-placed picture clean
+
+# SYNTHESIS
+
+synth:
+	$(STAGE) synth --stamp $(STAMPS)/synth \
+		--inputs $(RTL) $(FLOW_FILES) \
+		--outputs $(RESULTS)/1_synth.odb \
+		-- sh -c '$(FAST_MACRO_LIBS) && $(ORFS) clean_synth && $(ORFS) synth && cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v'
+	$(PYTHON) flow/count_cells.py $(RESULTS)/1_2_yosys.v --liberty-stat $(REPORTS)/synth_stat.txt
+
+# FLOORPLAN
+
+floorplan: synth
+	$(STAGE) floorplan --stamp $(STAMPS)/floorplan \
+		--inputs $(STAMPS)/synth $(FLOW_FILES) flow/floorplan.py flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl \
+		--outputs $(RESULTS)/2_floorplan.odb \
+		-- sh -c 'openroad -no_splash -exit -threads $(NUM_CORES) -python flow/floorplan.py \
+			--odb $(RESULTS)/1_synth.odb --out $(FLOORPLAN) && $(ORFS) do-floorplan'
+
+# PLACEMENT
+
+global-place: floorplan
+	$(STAGE) global-place --stamp $(STAMPS)/global-place \
+		--inputs $(STAMPS)/floorplan $(FLOW_FILES) flow/place_report.tcl flow/global_place_post.tcl \
+		--outputs $(RESULTS)/3_3_place_gp.odb \
+		-- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: global-place
+	$(STAGE) place --stamp $(STAMPS)/place \
+		--inputs $(STAMPS)/global-place $(FLOW_FILES) flow/place_report.tcl flow/detail_place_post.tcl \
+		--outputs $(RESULTS)/3_place.odb \
+		-- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# LATER STAGES
+
+cts: place
+	$(STAGE) cts --stamp $(STAMPS)/cts --inputs $(STAMPS)/place $(FLOW_FILES) \
+		--outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
+
+route: cts
+	$(STAGE) route --stamp $(STAMPS)/route --inputs $(STAMPS)/cts $(FLOW_FILES) \
+		--outputs $(RESULTS)/5_route.odb -- $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/route $(FLOW_FILES) \
+		--outputs $(RESULTS)/6_final.odb -- $(ORFS) do-finish
+
+# CHECKS
+
+check-flow: global-place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow_func \
+		CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(abspath constraints/cbr_demap_func.sdc)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow_shift \
+		CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(abspath constraints/cbr_demap_shift.sdc)
+
+check-floorplan: global-place
+	openroad -no_splash -exit -threads 1 -python flow/check_floorplan.py \
+		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+ci-flow: check-flow check-floorplan
+
+picture: place
+	openroad -no_splash -exit -threads 1 -python flow/layout_boxes.py --odb $(RESULTS)/3_place.odb --json $(REPORTS)/placed_boxes.json
+	$(PYTHON_EXE) flow/picture.py --json $(REPORTS)/placed_boxes.json --png $(REPORTS)/placed.png
+
+check-placed: place
+	openroad -no_splash -exit -threads 1 -python flow/check_floorplan.py --legal \
+		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+
+clean:
+	rm -rf $(WORK)

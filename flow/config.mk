@@ -1,0 +1,61 @@
+export DESIGN_NAME = cbr_demap
+export DESIGN_NICKNAME = cbr_demap
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cbr_demap_func.sdc
+
+# MACROS
+
+MACRO_NAMES = fakeregfile_32x46 fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# CORNERS
+
+# Synthesis maps against the slow corner, and the later stages time slow and fast together. The SRAM views are
+# typical only and serve both corners, but the timer takes a library name once, so the fast corner reads renamed copies.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach name,$(MACRO_NAMES),$(WORK_HOME)/lib/$(name)_fast.lib)
+
+# SYNTHESIS
+
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
+
+# ROUTING
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+
+export SKIP_REPORT_METRICS = 1

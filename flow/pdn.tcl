@@ -1,0 +1,37 @@
+# SUPPLIES
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cut pitches keep V6, V7 and V8 at the deck's spacing, which the default via arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRIDS
+
+# The client banks are the densest load, so their M5 stripes are at half the core pitch. The core M6 straps run on
+# over them.
+define_pdn_grid -name client_banks -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2 2 2 2}
+add_pdn_stripe -grid client_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid client_banks -layers {M4 M5}
+add_pdn_connect -grid client_banks -layers {M5 M6}
+
+define_pdn_grid -name other_macros -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeram7_256x32} -halo {2 2 2 2}
+add_pdn_connect -grid other_macros -layers {M4 M5}
