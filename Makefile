@@ -38,7 +38,8 @@ FAST_MACRO_LIBS := mkdir -p $(WORK)/lib && for name in $(MACROS); do \
 	sed "1s/^library(\(.*\))/library(\1_fast)/" $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$name.lib > $(WORK)/lib/$${name}_fast.lib || exit 1; done
 FLOW_FILES := flow/config.mk flow/stage.py $(SDC)
 
-.PHONY: synth floorplan global-place place cts route final ci-flow check-flow check-floorplan check-placed picture clean
+.PHONY: synth floorplan global-place place cts route final ci-flow check-flow check-floorplan check-placed picture clean \
+	model-check bench early ci
 
 # SYNTHESIS
 
@@ -107,6 +108,23 @@ picture: place
 check-placed: place
 	openroad -no_splash -exit -threads 1 -python flow/check_floorplan.py --legal \
 		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+
+# FUNCTION
+
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff
+
+model-check:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) -m model.make_cases --check
+
+bench:
+	signoff run signoff/cbr_demap.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+early: global-place
+	signoff run signoff/cbr_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
+
+# CI runs these in turn and reports each.
+ci: model-check bench ci-flow early
 
 clean:
 	rm -rf $(WORK)

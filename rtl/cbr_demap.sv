@@ -432,7 +432,7 @@ module cbr_demap #(
 
   xreq_target #(
     .ADDR_WIDTH (10),
-    .LATENCY    (3)
+    .LATENCY    (4)
   ) u_core_status_port (
     .clk       (core_clk),
     .rst       (core_rst),

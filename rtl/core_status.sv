@@ -5,7 +5,7 @@ module core_status (
   input  logic             read,
   input  logic [9:0]       addr,
   input  logic             snap,
-  output logic [7:0]       rdata,          // three cycles after read
+  output logic [7:0]       rdata,          // valid three cycles after read
 
   // per channel
   output logic [3:0][2:0]  stat_addr,

@@ -14,7 +14,7 @@ module xreq_target #(
   output logic                  read,
   output logic [ADDR_WIDTH-1:0] addr,
   output logic                  snap,
-  input  logic [7:0]            rdata         // LATENCY cycles after read
+  input  logic [7:0]            rdata         // sampled LATENCY - 1 cycles after read
 );
 
   logic               req_sync;
