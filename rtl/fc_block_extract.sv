@@ -21,8 +21,11 @@ module fc_block_extract (
   logic       last_slot;
   logic       step;
 
+  // The last word of a block waits while the holding register is full, even in the cycle that
+  // frees it. Leaving the release out of the stall keeps the expander's ready chain off the
+  // stall, which fans out to every front stage.
   assign last_slot = !first_word && (slot == 4'd15);
-  assign in_accept = !(in_valid && last_slot && block_valid && !block_taken);
+  assign in_accept = !(in_valid && last_slot && block_valid);
   assign step = in_valid && in_accept;
 
   always_ff @(posedge clk) begin

@@ -21,6 +21,13 @@ module fc_path #(
   // INPUT FIFO
   // The front stages advance together. They stop only while a finished 513-bit block waits
   // for the expander, and the FIFO takes the words that arrive meanwhile.
+  // A 32-word burst at one word per cycle meets a drain of 0.98 word per cycle at 32 bits and
+  // 0.49 at 16 bits (32.74 output bits per input word), and five cycles behind the FIFO only the
+  // 16-word assembly can take words until the held block has sent its eight 66-bit blocks.
+  // The peak fill measured with 32-word bursts, pairs of them back to back and 0.83 word per
+  // cycle sustained was 5 words at 32 bits and 28 at 16 bits, so each depth leaves 4 or more.
+  localparam int FIFO_DEPTH = (CHANNEL_WIDTH < 32) ? 32 : 16;
+
   logic        advance;
   logic        fifo_full;
   logic        fifo_empty;
@@ -31,7 +38,7 @@ module fc_path #(
 
   sync_fifo #(
     .WIDTH (32),
-    .DEPTH (32)
+    .DEPTH (FIFO_DEPTH)
   ) input_fifo (
     .clk        (clk),
     .rst        (clear),
@@ -122,7 +129,6 @@ module fc_path #(
   fc_expander expander (
     .clk       (clk),
     .rst       (clear),
-    .scan_en   (scan_en),
     .in_valid  (block_valid),
     .in_block  (block),
     .in_taken  (block_taken),

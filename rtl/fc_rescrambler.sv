@@ -12,21 +12,24 @@ module fc_rescrambler (
 );
 
   // SCRAMBLE
-  // history[0] is the most recent line bit. The first 39 bits of a block depend on the history
-  // alone, and the remaining 25 also on those 39, so the feedback is unrolled in two steps.
+  // The last 58 line bits are the low bits of the output block, which therefore also serves
+  // as the scrambler history (bit 0 is the most recent). The first 39 bits of a block depend
+  // on the history alone, and the remaining 25 also on those 39, so the feedback is unrolled
+  // in two steps.
   logic [57:0] history;
   logic [63:0] partial;
   logic [63:0] scrambled;
   logic        load;
   logic        block_clock;
 
+  assign history = out_block[57:0];
   assign partial = in_block[63:0] ^ {history[38:0], 25'b0} ^ {history, 6'b0};
   assign scrambled = partial ^ (partial >> 39) ^ (partial >> 58);
 
   assign in_ready = !out_valid || out_ready;
   assign load = in_valid && in_ready;
 
-  // OUTPUT BLOCK AND HISTORY
+  // OUTPUT BLOCK
   // The gate also opens during reset, so that the history clears.
   clock_gate block_gate (
     .clk     (clk),
@@ -37,11 +40,10 @@ module fc_rescrambler (
 
   always_ff @(posedge block_clock) begin
     if (rst) begin
-      history <= '0;
+      out_block <= '0;
     end else begin
-      history <= scrambled[57:0];
+      out_block <= {in_block[65:64], scrambled};
     end
-    out_block <= {in_block[65:64], scrambled};
   end
 
   always_ff @(posedge clk) begin

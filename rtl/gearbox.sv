@@ -13,31 +13,32 @@ module gearbox #(
 
   // A new block is taken while at most 2 * WIDTH - 2 bits wait, so the buffer never holds
   // fewer than WIDTH bits when the input keeps up and no output cycle is lost.
-  localparam int BUFFER_BITS = 66 + 2 * WIDTH - 2;
+  localparam int BUFFER_BITS = 66 + WIDTH - 2;
   localparam int FILL_BITS = $clog2(BUFFER_BITS + 1);
-  localparam int SHIFT_BITS = $clog2(2 * WIDTH);
+  localparam int OFFSET_BITS = $clog2(WIDTH);
   localparam logic [FILL_BITS-1:0] BLOCK_BITS = FILL_BITS'(66);
   localparam logic [FILL_BITS-1:0] WORD_BITS = FILL_BITS'(WIDTH);
-  localparam logic [FILL_BITS-1:0] READY_LIMIT = FILL_BITS'(BUFFER_BITS - 66);
+  localparam logic [FILL_BITS-1:0] READY_LIMIT = FILL_BITS'(2 * WIDTH - 2);
 
   logic [BUFFER_BITS-1:0] buffer;
   logic [FILL_BITS-1:0]   fill;
   logic                   accept;
   logic                   emit;
-  logic [SHIFT_BITS-1:0]  shift;
+  logic [OFFSET_BITS-1:0] offset;
+  logic [BUFFER_BITS-1:0] shifted;
   logic [BUFFER_BITS-1:0] placed;
-  logic [BUFFER_BITS-1:0] merged;
   logic [FILL_BITS-1:0]   next_fill;
 
   assign accept = in_valid && in_ready;
   assign emit = (fill >= WORD_BITS);
 
-  // INSERT AND SHIFT
-  // The fill is always even and below 2 * WIDTH when a block is taken, which keeps the
-  // insertion shifter to SHIFT_BITS - 1 stages.
-  assign shift = {fill[SHIFT_BITS-1:1], 1'b0};
-  assign placed = {in_block, {(BUFFER_BITS - 66){1'b0}}} >> shift;
-  assign merged = accept ? (buffer | placed) : buffer;
+  // SHIFT AND INSERT
+  // A block is placed behind the bits that remain after this cycle's word leaves. The fill is
+  // even and below 2 * WIDTH when a block is taken, so with WIDTH a power of two the place is
+  // the fill modulo WIDTH and the insertion shifter needs OFFSET_BITS - 1 stages.
+  assign shifted = emit ? buffer << WIDTH : buffer;
+  assign offset = {fill[OFFSET_BITS-1:1], 1'b0};
+  assign placed = {in_block, {(BUFFER_BITS - 66){1'b0}}} >> offset;
 
   // The ready flag is registered from the next fill, so it equals (fill <= READY_LIMIT)
   // without a compare on the path to the block source.
@@ -49,7 +50,7 @@ module gearbox #(
       fill <= '0;
       in_ready <= 1'b1;
     end else begin
-      buffer <= emit ? (merged << WIDTH) : merged;
+      buffer <= accept ? (shifted | placed) : shifted;
       fill <= next_fill;
       in_ready <= (next_fill <= READY_LIMIT);
     end
