@@ -1,0 +1,13 @@
+Runs
+====
+
+One row per flow run. WNS and TNS are setup at the slow corner for core_clk (the other clocks
+have over 1.4 ns of slack in every run so far). Hold, overflow and DRC are blank until a run
+reaches the clock tree and routing.
+
+=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
+run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC    instances / area (um2)         record
+=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
+r01    ed0abe0   detailed placement     -8.8        -14.7       n/a     n/a       n/a    125,293 / 50,386 core          r01_first_placement.rst
+r02    49fd5c9   detailed placement     +75.1       0.0         n/a     n/a       n/a    84,515 / 39,876 core           r02_fc_shrink.rst
+=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
