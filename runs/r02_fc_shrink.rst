@@ -21,8 +21,8 @@ core_clk WNS, detailed placement  -8.8 ps       +75.1 ps
 ================================  ============  ============
 
 The worst core endpoints are now the elastic-buffer read pointers (+75 to +90 ps), whose
-enable comes from the deskew's pop decision in bonded mode. The reset fan-out paths of r01 are no
-longer critical because the smaller die shortens the reset tree.
+enable comes from the deskew's pop decision in bonded mode. The reset fan-out paths that were
+worst in r01 are not among the worst endpoints of this run.
 
 The design is still 1.6 times the 52,000 instances of the estimate. The estimate did not include
 the FC-1200 chain in every channel (about 19,300 cells for four) or the three overhead banks per
