@@ -118,7 +118,19 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=stm64_jc",
+      "+test=bonded_a",
+      "+test=bonded_b",
+      "+test=bonded_c",
+      "+test=stress",
+      "+test=resets_alone",
+      "+test=resets_all",
+      "+test=ring",
+      "+test=framing",
+      "+test=rate_loop"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/make_cases.py",

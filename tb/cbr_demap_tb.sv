@@ -1,0 +1,1459 @@
+`timescale 1ns/1ps
+
+module cbr_demap_tb;
+
+  // REGISTER MAP
+
+  localparam logic [9:0] ID_ADDRESS      = 10'h000;
+  localparam logic [9:0] CTRL_ADDRESS    = 10'h001;
+  localparam logic [9:0] LANE_EN_ADDRESS = 10'h002;
+  localparam logic [9:0] CHAN_EN_ADDRESS = 10'h003;
+  localparam logic [7:0] ID_VALUE        = 8'hC7;
+
+  localparam logic [7:0] DONE        = 8'h01;
+  localparam logic [7:0] UNAVAILABLE = 8'h02;
+  localparam logic [7:0] REFUSED     = 8'h03;
+
+  localparam int LANE_STATUS       = 0;
+  localparam int OOF_COUNT         = 1;
+  localparam int FAS_ERR_COUNT     = 2;
+  localparam int EB_OVERFLOW_COUNT = 3;
+
+  localparam int CHAN_CFG  = 0;
+  localparam int NOMINAL   = 1;
+  localparam int LOOP_GAIN = 4;
+
+  localparam int CHAN_STATUS       = 0;
+  localparam int NJO_COUNT         = 1;
+  localparam int PJO_COUNT         = 2;
+  localparam int JC_DISAGREE_COUNT = 3;
+  localparam int GFP_HEC_ERR_COUNT = 6;
+  localparam int REALIGN_COUNT     = 7;
+
+  // KP = 15 and KI = 0 give a damping factor of about 0.7 at a loop bandwidth
+  // near 30 Hz, because one step code moves the fill by only 1.2e-4 words per
+  // 256-cycle sample.
+  localparam logic [7:0] LOOP_GAIN_VALUE = 8'h0F;
+
+  localparam int FRAME_WORDS = 4080;
+
+  localparam logic [9:0] UNMAPPED [9] = '{10'h004, 10'h00F, 10'h014, 10'h050, 10'h085, 10'h098, 10'h100, 10'h1FF, 10'h300};
+
+  function automatic logic [9:0] lane_register(int lane, int offset);
+    return 10'h010 + 10'(16 * lane + offset);
+  endfunction
+
+  function automatic logic [9:0] channel_config(int channel, int offset);
+    return 10'h080 + 10'(32 * channel + offset);
+  endfunction
+
+  function automatic logic [9:0] channel_status(int channel, int offset);
+    return 10'h090 + 10'(32 * channel + offset);
+  endfunction
+
+  function automatic logic [9:0] overhead_window(int channel, int offset);
+    return 10'h200 + 10'(64 * channel + offset);
+  endfunction
+
+  // DEVICE UNDER TEST
+
+  logic [3:0]  lane_clk;
+  logic [3:0]  lane_rst_n;
+  logic [31:0] lane_data [4];
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [31:0] chan_data [4];
+  logic [3:0]  chan_valid;
+  logic [7:0]  chan_pi_step [4];
+  logic [12:0] scan_out;
+
+  cbr_demap dut (
+    .lane0_clk      (lane_clk[0]),
+    .lane1_clk      (lane_clk[1]),
+    .lane2_clk      (lane_clk[2]),
+    .lane3_clk      (lane_clk[3]),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane0_data     (lane_data[0]),
+    .lane1_data     (lane_data[1]),
+    .lane2_data     (lane_data[2]),
+    .lane3_data     (lane_data[3]),
+    .chan0_data     (chan_data[0]),
+    .chan1_data     (chan_data[1]),
+    .chan2_data     (chan_data[2]),
+    .chan3_data     (chan_data[3]),
+    .chan0_valid    (chan_valid[0]),
+    .chan1_valid    (chan_valid[1]),
+    .chan2_valid    (chan_valid[2]),
+    .chan3_valid    (chan_valid[3]),
+    .chan0_pi_step  (chan_pi_step[0]),
+    .chan1_pi_step  (chan_pi_step[1]),
+    .chan2_pi_step  (chan_pi_step[2]),
+    .chan3_pi_step  (chan_pi_step[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (13'h0),
+    .scan_out       (scan_out)
+  );
+
+  // RUN SETTINGS
+
+  string       test_name;
+  string       case_dir;
+  int          seed;
+  real         core_period;
+  logic        bonded;
+  logic [3:0]  lanes_used;
+  logic [3:0]  lanes_held;              // kept in reset at bring-up
+  logic [3:0]  channels_used;
+  int          lane_file [4];
+  real         clock_ratio [4];          // lane period over the case's own
+  real         lane_clock [4];
+  real         lane_phase [4];
+  int          channel_file [4];
+  logic        nominal_follows_clock;
+  int          client [4];
+  logic [23:0] nominal [4];
+  int          logical_lane [4];
+  int          minimum_words;
+  int          minimum_after_resync;
+  logic        full_file;                // play the whole case before reading status
+  longint      minimum_window;           // core cycles of the acceptance window
+  realtime     deadline;
+  logic [31:0] meta [0:63];
+
+  // LANES
+
+  logic        lane_load;
+  logic [3:0]  lane_drive;
+  logic [3:0]  lane_loaded;
+  real         lane_period [4];
+  int          lane_index [4];
+  int          lane_count [4];
+  int          in_frame_word [4];
+  int          record_count [4];
+  int          record_word [4][64];
+  int          record_kind [4][64];
+  int          record_offset [4][64];
+  logic [2:0]  record_jc [4][64];
+  longint      record_payload_bit [4][64];
+  realtime     record_time [4][64];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    lane_source #(.LANE(lane)) source (
+      .case_dir           (case_dir),
+      .file_lane          (lane_file[lane]),
+      .period_ns          (lane_clock[lane]),
+      .phase_ns           (lane_phase[lane]),
+      .load               (lane_load),
+      .drive              (lane_drive[lane]),
+      .clk                (lane_clk[lane]),
+      .data               (lane_data[lane]),
+      .loaded             (lane_loaded[lane]),
+      .applied_period_ns  (lane_period[lane]),
+      .index              (lane_index[lane]),
+      .word_count         (lane_count[lane]),
+      .in_frame_word      (in_frame_word[lane]),
+      .record_count       (record_count[lane]),
+      .record_word        (record_word[lane]),
+      .record_kind        (record_kind[lane]),
+      .record_offset      (record_offset[lane]),
+      .record_jc          (record_jc[lane]),
+      .record_payload_bit (record_payload_bit[lane]),
+      .record_time        (record_time[lane])
+    );
+  end
+
+  // Record kinds of the reference framer
+  localparam int FOUND     = 0;
+  localparam int CONFIRMED = 1;
+  localparam int GOOD      = 2;
+  localparam int ERRORED   = 3;
+  localparam int LOST      = 4;
+  localparam int REJECTED  = 5;
+
+  // CHANNELS
+
+  logic        checker_load;
+  logic [3:0]  checker_loaded;
+  logic [3:0]  locked;
+  logic [3:0]  awaiting_resync;
+  int          arm_count [4];
+  logic [3:0]  arm_skip;
+  int          start_index [4];
+  longint      start_position [4];
+  int          words_compared [4];
+  int          words_since_resync [4];
+  int          resyncs [4];
+  int          words_received [4];
+
+  for (genvar channel = 0; channel < 4; channel++) begin : channels
+    channel_checker #(.CHANNEL(channel)) comparator (
+      .clk                (core_clk),
+      .valid              (chan_valid[channel]),
+      .data               (chan_data[channel]),
+      .case_dir           (case_dir),
+      .file_channel       (channel_file[channel]),
+      .load               (checker_load),
+      .check              (channels_used[channel]),
+      .arm_count          (arm_count[channel]),
+      .arm_skip           (arm_skip[channel]),
+      .loaded             (checker_loaded[channel]),
+      .locked             (locked[channel]),
+      .start_index        (start_index[channel]),
+      .start_position     (start_position[channel]),
+      .words_compared     (words_compared[channel]),
+      .words_since_resync (words_since_resync[channel]),
+      .resyncs            (resyncs[channel]),
+      .awaiting_resync    (awaiting_resync[channel]),
+      .words_received     (words_received[channel])
+    );
+  end
+
+  // RING
+
+  ring_master ring (
+    .clk         (ring_clk),
+    .rst_n       (ring_rst_n),
+    .data        (ring_in_data),
+    .frame       (ring_in_frame),
+    .reply_data  (ring_out_data),
+    .reply_frame (ring_out_frame)
+  );
+
+  // CLOCKS
+
+  initial begin
+    realtime next_edge;
+    core_clk = 1'b0;
+    wait (core_period > 0.0);
+    next_edge = 0.3;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.1;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // MONITORS
+
+  longint     core_cycles;
+  logic       window_open;
+  longint     window_cycles;
+  longint     accepted [4];
+  logic       step_window;
+  longint     step_valids [4];
+  longint     step_cycles;
+  logic       lockstep_check;
+  logic [3:0] quiet_channels;
+
+  initial begin
+    core_cycles = 0;
+    window_open = 1'b0;
+    window_cycles = 0;
+    step_window = 1'b0;
+    step_cycles = 0;
+    lockstep_check = 1'b0;
+    quiet_channels = 4'h0;
+    foreach (accepted[lane]) accepted[lane] = 0;
+    foreach (step_valids[channel])
+      step_valids[channel] = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+    if (window_open)
+      window_cycles++;
+    if (step_window) begin
+      step_cycles++;
+      for (int channel = 0; channel < 4; channel++) begin
+        step_valids[channel] += longint'(chan_valid[channel]);
+      end
+    end
+    if ((chan_valid & quiet_channels) != 4'h0)
+      fail($sformatf("valid on a channel that is not enabled (valid %b)", chan_valid));
+    if (lockstep_check) begin
+      if (chan_valid != 4'h0 && chan_valid != 4'hF)
+        fail($sformatf("bonded valids differ: %b", chan_valid));
+      for (int channel = 1; channel < 4; channel++)
+        if (chan_pi_step[channel] != chan_pi_step[0])
+          fail($sformatf("bonded pi_step differs: channel 0 %02h channel %0d %02h",
+                         chan_pi_step[0], channel, chan_pi_step[channel]));
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : acceptance
+    always @(posedge lane_clk[lane])
+      if (window_open && lane_drive[lane] && lane_index[lane] < lane_count[lane])
+        accepted[lane]++;
+  end
+
+  // OUTPUT RULES
+
+  // Between valids chanN_data holds its last word, and chanN_pi_step stays 0
+  // until reading starts and then moves at most once in 256 cycles. A tick of
+  // the pacer (P += NOMINAL + 8 x code) shows as a valid three cycles later,
+  // so the valids after the first can never outrun the accumulated ticks by
+  // more than one. Resets and disables open a grace window in which the
+  // outputs may return to 0.
+  logic [3:0]  output_checks;
+  longint      grace_until [4];
+  logic [3:0]  pacing;
+  longint      pacing_sum [4];
+  longint      pacing_valids [4];
+  longint      increments [4][3];
+  longint      last_step_change [4];
+  logic [31:0] previous_data [4];
+  logic [7:0]  previous_step [4];
+
+  initial begin
+    output_checks = 4'h0;
+    pacing = 4'h0;
+    foreach (grace_until[channel]) begin
+      grace_until[channel] = 0;
+      last_step_change[channel] = 0;
+    end
+  end
+
+  task automatic disturb_channels(input logic [3:0] mask);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        grace_until[channel] = core_cycles + 200;
+        pacing[channel] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic longint pacing_increment(input int channel);
+    int source;
+    source = bonded ? 0 : channel;
+    return longint'(nominal[source]) + 8 * longint'(signed'(chan_pi_step[channel]));
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!core_rst_n || core_cycles < grace_until[channel] || !output_checks[channel]) begin
+        if (!core_rst_n)
+          grace_until[channel] = core_cycles + 16;
+        pacing[channel] = 1'b0;
+        last_step_change[channel] = core_cycles;
+      end else begin
+        if (!chan_valid[channel] && chan_data[channel] != previous_data[channel])
+          fail($sformatf("channel %0d data changed from %08h to %08h without valid",
+                         channel, previous_data[channel], chan_data[channel]));
+        if (!pacing[channel] && chan_pi_step[channel] != 8'h00 && !chan_valid[channel])
+          fail($sformatf("channel %0d pi_step is %02h before reading started", channel, chan_pi_step[channel]));
+        if (chan_pi_step[channel] != previous_step[channel]) begin
+          if (core_cycles - last_step_change[channel] < 256)
+            fail($sformatf("channel %0d pi_step changed twice within %0d cycles",
+                           channel, core_cycles - last_step_change[channel]));
+          last_step_change[channel] = core_cycles;
+        end
+
+        if (pacing[channel])
+          pacing_sum[channel] += increments[channel][2];
+        if (chan_valid[channel]) begin
+          if (!pacing[channel]) begin
+            pacing[channel] = 1'b1;
+            pacing_sum[channel] = 0;
+            pacing_valids[channel] = 0;
+          end else begin
+            pacing_valids[channel]++;
+          end
+        end
+        if (pacing[channel] && pacing_valids[channel] > (pacing_sum[channel] >>> 24) + 1)
+          fail($sformatf("channel %0d gave %0d valids for %0d pacer ticks",
+                         channel, pacing_valids[channel], pacing_sum[channel] >>> 24));
+      end
+      increments[channel][2] = increments[channel][1];
+      increments[channel][1] = increments[channel][0];
+      increments[channel][0] = pacing_increment(channel);
+      previous_data[channel] = chan_data[channel];
+      previous_step[channel] = chan_pi_step[channel];
+    end
+  end
+
+  // Without underflow every tick gives a valid.
+  task automatic check_pacing(input int channel);
+    if (!pacing[channel])
+      fail($sformatf("channel %0d is not delivering at the end of the run", channel));
+    if (pacing_valids[channel] + 1 < (pacing_sum[channel] >>> 24))
+      fail($sformatf("channel %0d gave %0d valids for %0d pacer ticks without underflow",
+                     channel, pacing_valids[channel], pacing_sum[channel] >>> 24));
+    $display("channel %0d: %0d valids for %0d pacer ticks", channel, pacing_valids[channel], pacing_sum[channel] >>> 24);
+  endtask
+
+  // Arms a channel when its lane drives a chosen word.
+  int   arm_word [4];
+  logic arm_word_skip [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : word_arming
+    initial arm_word[lane] = -1;
+    always @(posedge lane_clk[lane]) begin
+      if (arm_word[lane] >= 0 && lane_index[lane] >= arm_word[lane]) begin
+        arm_skip[lane] = arm_word_skip[lane];
+        arm_count[lane]++;
+        arm_word[lane] = -1;
+      end
+    end
+  end
+
+  initial begin
+    deadline = 400000.0;
+    forever begin
+      #1000;
+      if ($realtime > deadline)
+        fail("watchdog expired");
+    end
+  end
+
+  // COMMON TASKS
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s at %0.1f ns", test_name, message, $realtime);
+    $fatal(1, "stopped at the first failed check");
+  endtask
+
+  task automatic ring_transact(input logic write, input logic [9:0] address, input logic [7:0] value,
+                               output logic [7:0] read_value, output logic [7:0] status,
+                               input logic [7:0] hop = 8'h00, input logic [7:0] command_extra = 8'h00);
+    logic [7:0] request [5];
+    logic [7:0] reply [5];
+    request[0] = hop;
+    request[1] = {write, 5'b00000, address[9:8]} | command_extra;
+    request[2] = address[7:0];
+    request[3] = value;
+    request[4] = 8'h00;
+    ring.transact(request, reply);
+    if (reply[0] != hop - 8'd1 || reply[1] != request[1] || reply[2] != request[2])
+      fail($sformatf("reply header %02h %02h %02h to %02h %02h %02h",
+                     reply[0], reply[1], reply[2], request[0], request[1], request[2]));
+    read_value = reply[3];
+    status = reply[4];
+    if (hop == 8'h00 && !write && status != DONE && read_value != 8'h00)
+      fail($sformatf("read of %03h answered %02h with data %02h", address, status, read_value));
+  endtask
+
+  task automatic write_register(input logic [9:0] address, input logic [7:0] value,
+                                input logic [7:0] expected_status = DONE);
+    logic [7:0] unused;
+    logic [7:0] status;
+    ring_transact(1'b1, address, value, unused, status);
+    if (status != expected_status)
+      fail($sformatf("write %03h <= %02h: status %02h, expected %02h", address, value, status, expected_status));
+  endtask
+
+  task automatic read_register(input logic [9:0] address, output logic [7:0] value,
+                               input logic [7:0] expected_status = DONE);
+    logic [7:0] status;
+    ring_transact(1'b0, address, 8'h00, value, status);
+    if (status != expected_status)
+      fail($sformatf("read %03h: status %02h, expected %02h", address, status, expected_status));
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [7:0] expected,
+                                 input logic [7:0] mask, input string what);
+    logic [7:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s: register %03h reads %02h, expected %02h under mask %02h", what, address, value, expected, mask));
+  endtask
+
+  // A read right after a domain leaves reset may find it not yet answering.
+  task automatic read_after_reset(input logic [9:0] address);
+    logic [7:0] value;
+    logic [7:0] status;
+    ring_transact(1'b0, address, 8'h00, value, status);
+    if (status != DONE && status != UNAVAILABLE)
+      fail($sformatf("read %03h after reset: status %02h", address, status));
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // LOADING
+
+  task automatic load_meta();
+    string path;
+    int    handle;
+    path = $sformatf("%s/meta.hex", case_dir);
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("cannot open %s", path));
+    $fclose(handle);
+    $readmemh(path, meta);
+    bonded = meta[0][0];
+    for (int channel = 0; channel < 4; channel++) begin
+      client[channel] = int'(meta[1 + channel_file[channel]]);
+      logical_lane[channel] = int'(meta[21 + lane_file[channel]]);
+      lane_clock[channel] = real'(meta[29 + lane_file[channel]]) / 1000.0 * clock_ratio[channel];
+      if (nominal_follows_clock)
+        nominal[channel] = 24'($rtoi(real'(meta[25 + channel_file[channel]]) / clock_ratio[channel] + 0.5));
+      else
+        nominal[channel] = 24'(meta[25 + channel_file[channel]]);
+    end
+  endtask
+
+  task automatic load_case();
+    load_meta();
+    lane_load = 1'b1;
+    checker_load = 1'b1;
+    wait (lane_loaded == 4'hF && checker_loaded == 4'hF);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes_used[lane] && in_frame_word[lane] != int'(meta[38 + lane_file[lane]]))
+        fail($sformatf("lane %0d: reference framer declares IN_FRAME at word %0d, the case at word %0d",
+                       lane, in_frame_word[lane], meta[38 + lane_file[lane]]));
+  endtask
+
+  // RESETS
+
+  task automatic wait_lane_edge(input int lane);
+    @(posedge lane_clk[lane]);
+  endtask
+
+  // Lane and core resets are asserted asynchronously at a chosen delay after a
+  // lane clock edge, which moves the start across a Gray pointer transfer.
+  task automatic pulse_lane_reset(input int lane, input real delay);
+    wait_lane_edge(lane);
+    #(delay);
+    lane_rst_n[lane] = 1'b0;
+    #(16.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(input int lane, input real delay);
+    wait_lane_edge(lane);
+    #(delay);
+    core_rst_n = 1'b0;
+    #(32.0 * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic arm_channels(input logic [3:0] mask, input logic skip);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        arm_skip[channel] = skip;
+        arm_count[channel]++;
+      end
+    end
+  endtask
+
+  // BRING-UP
+
+  task automatic program_device(input logic [3:0] lanes_enabled);
+    write_register(LANE_EN_ADDRESS, 8'h00);
+    write_register(CHAN_EN_ADDRESS, 8'h00);
+    disturb_channels(4'hF);
+    write_register(CTRL_ADDRESS, {7'h00, bonded});
+    for (int channel = 0; channel < 4; channel++) begin
+      write_register(channel_config(channel, CHAN_CFG), client[channel] == 1 ? 8'h01 : 8'h00);
+      write_register(channel_config(channel, NOMINAL), nominal[channel][7:0]);
+      write_register(channel_config(channel, NOMINAL + 1), nominal[channel][15:8]);
+      write_register(channel_config(channel, NOMINAL + 2), nominal[channel][23:16]);
+      write_register(channel_config(channel, LOOP_GAIN), LOOP_GAIN_VALUE);
+    end
+    for (int channel = 0; channel < 4; channel++)
+      if (chan_data[channel] != 32'h0)
+        fail($sformatf("channel %0d data is %08h after reset", channel, chan_data[channel]));
+    quiet_channels = ~channels_used;
+    write_register(CHAN_EN_ADDRESS, {4'h0, channels_used});
+    output_checks = 4'hF;
+    write_register(LANE_EN_ADDRESS, {4'h0, lanes_enabled});
+  endtask
+
+  // The first packet starts in the first ring cycle after ring reset ends.
+  task automatic release_ring_with_id_read();
+    logic [9:0] script [$];
+    logic [7:0] reply [5];
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b10, 8'h00}};
+    ring.flush();
+    ring.play(script);
+    ring.wait_reply(reply);
+    if (reply[0] != 8'hFF || reply[3] != ID_VALUE || reply[4] != DONE)
+      fail($sformatf("ID read in the first cycle after ring reset returned %02h %02h %02h %02h %02h",
+                     reply[0], reply[1], reply[2], reply[3], reply[4]));
+  endtask
+
+  task automatic bring_up();
+    lane_rst_n = 4'h0;
+    core_rst_n = 1'b0;
+    #200;
+    lane_rst_n = ~lanes_held;
+    core_rst_n = 1'b1;
+    #20;
+    quiet_channels = 4'hF;
+    release_ring_with_id_read();
+    program_device(lanes_used);
+    lane_drive = lanes_used;
+  endtask
+
+  // WAITING
+
+  // In independent operation lane N feeds channel N alone.
+  function automatic logic stimulus_over(input logic [3:0] channels);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes_used[lane] && (bonded || channels[lane]) && lane_index[lane] >= lane_count[lane])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_words(input logic [3:0] mask, input int words, input string what);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!mask[channel])
+        continue;
+      while (!(locked[channel] && !awaiting_resync[channel] && words_since_resync[channel] >= words)) begin
+        @(posedge core_clk);
+        if (stimulus_over(mask))
+          fail($sformatf("channel %0d: stimulus ended %s (compared %0d words, awaiting resync %0b)",
+                         channel, what, words_compared[channel], awaiting_resync[channel]));
+      end
+    end
+  endtask
+
+  // Status is read while a stretch of each lane file is still to come, because
+  // the zeros driven after the file would count as errored FAS.
+  function automatic logic near_end();
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes_used[lane] && lane_index[lane] >= lane_count[lane] - int'(4000.0 / lane_period[lane]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_status_point();
+    do
+      @(posedge core_clk);
+    while (!near_end());
+  endtask
+
+  task automatic wait_lane_status_point(input int lane);
+    wait (lane_index[lane] >= lane_count[lane] - int'(4000.0 / lane_period[lane]));
+  endtask
+
+  // REFERENCE COUNTS
+
+  // Counts FAS events of the reference framer at words before the limit.
+  function automatic int framer_events(input int lane, input int limit, input logic oof);
+    int count;
+    count = 0;
+    for (int record = 0; record < record_count[lane]; record++) begin
+      if (record_word[lane][record] >= limit)
+        break;
+      if (record_kind[lane][record] == LOST || (!oof && record_kind[lane][record] == ERRORED))
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_lane_counters(input int lane);
+    int limit;
+    limit = lane_index[lane];
+    expect_register(lane_register(lane, OOF_COUNT), 8'(framer_events(lane, limit, 1'b1)), 8'hFF,
+                    $sformatf("lane %0d OOF_COUNT", lane));
+    expect_register(lane_register(lane, FAS_ERR_COUNT), 8'(framer_events(lane, limit, 1'b0)), 8'hFF,
+                    $sformatf("lane %0d FAS_ERR_COUNT", lane));
+    expect_register(lane_register(lane, EB_OVERFLOW_COUNT), 8'h00, 8'hFF,
+                    $sformatf("lane %0d EB_OVERFLOW_COUNT", lane));
+  endtask
+
+  task automatic check_lane_in_frame(input int lane);
+    logic [7:0] expected;
+    logic [7:0] mask;
+    expected = 8'h01;
+    mask = 8'h07;
+    if (bonded) begin
+      expected[5:4] = 2'(logical_lane[lane]);
+      mask[5:4] = 2'b11;
+    end
+    expect_register(lane_register(lane, LANE_STATUS), expected, mask, $sformatf("lane %0d LANE_STATUS", lane));
+  endtask
+
+  task automatic check_channel_status(input int channel, input logic underflow_allowed);
+    logic [7:0] expected;
+    logic [7:0] mask;
+    expected = 8'h21;
+    mask = underflow_allowed ? 8'h29 : 8'h2D;
+    if (client[channel] == 1) begin
+      expected[1] = 1'b1;
+      mask[1] = 1'b1;
+    end
+    if (bonded && channel == 0) begin
+      expected[4] = 1'b1;
+      mask[4] = 1'b1;
+    end
+    expect_register(channel_status(channel, CHAN_STATUS), expected, mask, $sformatf("channel %0d CHAN_STATUS", channel));
+    if (!underflow_allowed)
+      check_pacing(channel);
+    if (client[channel] == 1)
+      expect_register(channel_status(channel, GFP_HEC_ERR_COUNT), 8'h00, 8'hFF, $sformatf("channel %0d GFP_HEC_ERR_COUNT", channel));
+    if (bonded && channel == 0)
+      expect_register(channel_status(0, REALIGN_COUNT), 8'h00, 8'hFF, "REALIGN_COUNT");
+  endtask
+
+  // Justification events of the frames that the channel demapped, from the
+  // frame at which its output started to the frames already driven.
+  task automatic check_justification_counters(input int channel);
+    int         lane;
+    int         first;
+    int         limit_low;
+    int         limit_high;
+    int         low [3];
+    int         high [3];
+    logic [7:0] value;
+    string      names [3];
+
+    lane = channel;
+    first = -1;
+    for (int record = 0; record < record_count[lane]; record++)
+      if (record_payload_bit[lane][record] == start_position[channel])
+        first = record;
+    if (first < 0)
+      fail($sformatf("channel %0d: start bit %0d is no frame start of lane %0d", channel, start_position[channel], lane));
+
+    // JC rows end at word 2043 of a frame and NJO is at word 3063, and the
+    // counter may move at either.
+    limit_low = lane_index[lane] - 64;
+    limit_high = lane_index[lane] + 64;
+    low = '{0, 0, 0};
+    high = '{0, 0, 0};
+    for (int record = first; record < record_count[lane]; record++) begin
+      for (int counter = 0; counter < 3; counter++) begin
+        if (!record_jc[lane][record][counter])
+          continue;
+        if (record_word[lane][record] + 3064 < limit_low)
+          low[counter]++;
+        if (record_word[lane][record] + 2043 < limit_high)
+          high[counter]++;
+      end
+    end
+
+    names = '{"NJO_COUNT", "PJO_COUNT", "JC_DISAGREE_COUNT"};
+    for (int counter = 0; counter < 3; counter++) begin
+      read_register(channel_status(channel, NJO_COUNT + counter), value);
+      if (int'(value) < low[counter] || int'(value) > high[counter])
+        fail($sformatf("channel %0d %s reads %0d, expected %0d to %0d", channel, names[counter], value, low[counter], high[counter]));
+      $display("channel %0d %s %0d", channel, names[counter], value);
+    end
+  endtask
+
+  task automatic check_minimum_words(input int minimum);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!channels_used[channel])
+        continue;
+      $display("channel %0d: %0d words compared, %0d received, %0d resynchronisations",
+               channel, words_compared[channel], words_received[channel], resyncs[channel]);
+      if (words_compared[channel] < minimum)
+        fail($sformatf("channel %0d compared %0d words, fewer than %0d", channel, words_compared[channel], minimum));
+    end
+  endtask
+
+  // TRAFFIC RUNS
+
+  // Waits until every used channel compared the minimum, or the lane files
+  // come near their end.
+  task automatic wait_enough_words();
+    logic enough;
+    do begin
+      @(posedge core_clk);
+      enough = !full_file && window_cycles >= minimum_window;
+      for (int channel = 0; channel < 4; channel++)
+        if (channels_used[channel] && words_compared[channel] < minimum_words)
+          enough = 1'b0;
+    end while (!enough && !near_end());
+  endtask
+
+  task automatic run_traffic();
+    bring_up();
+    lockstep_check = bonded;
+    wait_words(channels_used, 64, "before the output started");
+    if (bonded)
+      for (int channel = 1; channel < 4; channel++)
+        if (start_index[channel] != start_index[0])
+          fail($sformatf("bonded channels start at candidates %0d and %0d", start_index[0], start_index[channel]));
+
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes_used[lane])
+        check_lane_in_frame(lane);
+    window_open = 1'b1;
+
+    wait_enough_words();
+    window_open = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes_used[lane]) begin
+        check_lane_in_frame(lane);
+        check_lane_counters(lane);
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (channels_used[channel]) begin
+        check_channel_status(channel, test_name == "stress");
+        if (test_name == "stm64_jc")
+          check_justification_counters(channel);
+      end
+    end
+
+    if (bonded)
+      check_broadcast_counters();
+
+    check_minimum_words(minimum_words);
+    if (test_name == "workload")
+      report_acceptance();
+  endtask
+
+  // Every channel counts the broadcast justification decision.
+  task automatic check_broadcast_counters();
+    logic [7:0] first;
+    logic [7:0] value;
+    for (int counter = NJO_COUNT; counter <= JC_DISAGREE_COUNT; counter++) begin
+      read_register(channel_status(0, counter), first);
+      for (int channel = 1; channel < 4; channel++) begin
+        read_register(channel_status(channel, counter), value);
+        if (value != first)
+          fail($sformatf("bonded channel %0d counter %0d reads %0d, channel 0 reads %0d", channel, counter, value, first));
+      end
+    end
+  endtask
+
+  task automatic report_acceptance();
+    longint fewest;
+    fewest = accepted[0];
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: %0d words accepted in %0d core cycles", lane, accepted[lane], window_cycles);
+      if (accepted[lane] < fewest)
+        fewest = accepted[lane];
+    end
+    if (window_cycles < minimum_window)
+      fail($sformatf("acceptance window of %0d core cycles is too short", window_cycles));
+    $display("FIGURE accept_pct %0.2f", 100.0 * real'(fewest) / real'(window_cycles));
+  endtask
+
+  // RESETS ALONE
+
+  // Channel 0 sees two core resets, each followed by its own restart. Lanes 1
+  // to 3 are reset between them, each at another point of its pointer
+  // transfer, and resume two lane frames later. Lanes 0 and 1 run at the
+  // slowest lane clock, which the core reset length must cover.
+  task automatic run_resets_alone();
+    bring_up();
+    wait_words(4'hF, 300, "before the output started");
+
+    arm_channels(4'hF, 1'b0);
+    pulse_core_reset(0, 0.5 * core_period + 0.05);
+    read_after_reset(channel_status(0, CHAN_STATUS));
+
+    for (int lane = 1; lane < 4; lane++) begin
+      arm_channels(4'(1 << lane), 1'b0);
+      pulse_lane_reset(lane, real'(lane - 1) * 1.3 * core_period + 0.07);
+      read_after_reset(lane_register(lane, LANE_STATUS));
+      ring_idle(4);
+    end
+    wait_words(4'h1, 300, "before channel 0 resumed after the first core reset");
+
+    arm_channels(4'hF, 1'b0);
+    pulse_core_reset(1, 1.5 * core_period + 0.05);
+    read_after_reset(channel_status(1, CHAN_STATUS));
+    wait_words(4'hF, 300, "before the output resumed after the second core reset");
+
+    ring_reset_alone();
+    check_minimum_words(minimum_words);
+  endtask
+
+  // A read is cut by ring reset, and the next packet starts in the first
+  // cycle after the reset ends.
+  task automatic ring_reset_alone();
+    logic [9:0] script [$];
+    logic [7:0] reply [5];
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h90}};
+    for (int cycle = 0; cycle < 16; cycle++)
+      script.push_back({2'b00, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b10, 8'h00});
+    ring.flush();
+    disturb_channels(4'hF);
+    ring.play(script);
+    ring.wait_full_reply(reply);
+    if (reply[3] != ID_VALUE || reply[4] != DONE)
+      fail($sformatf("ID read in the first cycle after ring reset returned %02h status %02h", reply[3], reply[4]));
+    ring_idle(20);
+    if (ring.replies.size() != 0)
+      fail("the read cut by ring reset was answered");
+  endtask
+
+  // ALL RESETS TOGETHER
+
+  task automatic run_resets_all();
+    int target;
+    bring_up();
+
+    // reset at a random point while every channel delivers
+    wait_words(4'hF, 100, "before the output started");
+    target = lane_index[0] + int'($urandom(seed) % 500);
+    wait (lane_index[0] >= target);
+    arm_channels(4'hF, 1'b0);
+
+    @(posedge ring_clk);
+    #0.4;
+    lane_rst_n = 4'h0;
+    core_rst_n = 1'b0;
+    disturb_channels(4'hF);
+    ring.assert_reset();
+    fork
+      begin
+        #(16.0 * lane_period[0]);
+        lane_rst_n[0] = 1'b1;
+      end
+      begin
+        #(16.0 * lane_period[1]);
+        lane_rst_n[1] = 1'b1;
+      end
+      begin
+        #(16.0 * lane_period[2]);
+        lane_rst_n[2] = 1'b1;
+      end
+      begin
+        #(16.0 * lane_period[3]);
+        lane_rst_n[3] = 1'b1;
+      end
+      begin
+        #(32.0 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (15) @(posedge ring_clk);
+        release_ring_with_id_read();
+      end
+    join
+    program_device(lanes_used);
+
+    wait_words(4'hF, minimum_after_resync, "before the output resumed after the resets");
+    check_minimum_words(minimum_words);
+  endtask
+
+  // RING
+
+  task automatic run_ring();
+    logic [7:0] value;
+    logic [7:0] status;
+    logic [7:0] reply [5];
+    logic [9:0] script [$];
+
+    // bring-up by hand, lane 3 held in reset
+    lane_rst_n = 4'h0;
+    core_rst_n = 1'b0;
+    #200;
+    lane_rst_n = ~lanes_held;
+    core_rst_n = 1'b1;
+    #20;
+    quiet_channels = 4'hF;
+    release_ring_with_id_read();
+
+    // read-only and unmapped addresses
+    expect_register(ID_ADDRESS, ID_VALUE, 8'hFF, "ID");
+    write_register(ID_ADDRESS, 8'h55, REFUSED);
+    expect_register(ID_ADDRESS, ID_VALUE, 8'hFF, "ID after a refused write");
+    foreach (UNMAPPED[position]) begin
+      read_register(UNMAPPED[position], value, REFUSED);
+      write_register(UNMAPPED[position], 8'hA5, REFUSED);
+    end
+    write_register(lane_register(0, LANE_STATUS), 8'hFF, REFUSED);
+    write_register(lane_register(1, OOF_COUNT), 8'hFF, REFUSED);
+    write_register(channel_status(0, CHAN_STATUS), 8'hFF, REFUSED);
+    write_register(channel_status(2, NJO_COUNT), 8'hFF, REFUSED);
+    write_register(overhead_window(1, 5), 8'hFF, REFUSED);
+
+    // bad command bits
+    for (int position = 2; position < 7; position++) begin
+      ring_transact(1'b0, ID_ADDRESS, 8'h00, value, status, 8'h00, 8'(1 << position));
+      if (status != REFUSED)
+        fail($sformatf("command with bit %0d set answered %02h", position, status));
+    end
+    ring_transact(1'b1, LANE_EN_ADDRESS, 8'h0F, value, status, 8'h00, 8'h10);
+    if (status != REFUSED)
+      fail($sformatf("write with a bad command answered %02h", status));
+    expect_register(LANE_EN_ADDRESS, 8'h00, 8'hFF, "LANE_EN after a bad command");
+
+    // configuration while disabled, then enabled
+    program_device(lanes_used);
+    expect_register(CTRL_ADDRESS, 8'h00, 8'h01, "CTRL");
+    expect_register(LANE_EN_ADDRESS, {4'h0, lanes_used}, 8'h0F, "LANE_EN");
+    expect_register(CHAN_EN_ADDRESS, {4'h0, channels_used}, 8'h0F, "CHAN_EN");
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(channel_config(channel, CHAN_CFG), client[channel] == 1 ? 8'h01 : 8'h00, 8'h03, "CHAN_CFG");
+      expect_register(channel_config(channel, NOMINAL), nominal[channel][7:0], 8'hFF, "NOMINAL[7:0]");
+      expect_register(channel_config(channel, NOMINAL + 1), nominal[channel][15:8], 8'hFF, "NOMINAL[15:8]");
+      expect_register(channel_config(channel, NOMINAL + 2), nominal[channel][23:16], 8'hFF, "NOMINAL[23:16]");
+      expect_register(channel_config(channel, LOOP_GAIN), LOOP_GAIN_VALUE, 8'hFF, "LOOP_GAIN");
+    end
+    lane_drive = lanes_used;
+
+    write_register(CTRL_ADDRESS, 8'h01, REFUSED);
+    expect_register(CTRL_ADDRESS, 8'h00, 8'h01, "CTRL after a refused write");
+    write_register(channel_config(0, CHAN_CFG), 8'h01, REFUSED);
+    write_register(channel_config(1, NOMINAL + 1), ~nominal[1][15:8], REFUSED);
+    write_register(channel_config(2, LOOP_GAIN), 8'h33, REFUSED);
+    expect_register(channel_config(0, CHAN_CFG), client[0] == 1 ? 8'h01 : 8'h00, 8'h03, "CHAN_CFG after a refused write");
+    expect_register(channel_config(1, NOMINAL + 1), nominal[1][15:8], 8'hFF, "NOMINAL after a refused write");
+    expect_register(channel_config(2, LOOP_GAIN), LOOP_GAIN_VALUE, 8'hFF, "LOOP_GAIN after a refused write");
+    write_register(channel_config(3, LOOP_GAIN), 8'h21);
+    expect_register(channel_config(3, LOOP_GAIN), 8'h21, 8'hFF, "LOOP_GAIN of a disabled channel");
+
+    // lane 3 in reset does not answer, and answers once out of reset
+    read_register(lane_register(3, LANE_STATUS), value, UNAVAILABLE);
+    read_register(lane_register(3, OOF_COUNT), value, UNAVAILABLE);
+    lane_rst_n[3] = 1'b1;
+    ring_idle(20);
+    expect_register(lane_register(3, LANE_STATUS), 8'h02, 8'h03, "LANE_STATUS of an idle lane");
+    expect_register(lane_register(3, OOF_COUNT), 8'h00, 8'hFF, "OOF_COUNT of an idle lane");
+
+    // a packet for the next node passes unexecuted
+    ring_transact(1'b1, LANE_EN_ADDRESS, 8'h00, value, status, 8'h01);
+    if (status != 8'h00 || value != 8'h00)
+      fail($sformatf("packet for another node came back with data %02h status %02h", value, status));
+
+    // frames of four and six bytes are not packets
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h80}, {2'b11, 8'h02}, {2'b11, 8'h00}, {2'b10, 8'h00}};
+    ring.play(script);
+    ring_idle(24);
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h80}, {2'b11, 8'h02}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b10, 8'h00}};
+    ring.play(script);
+    ring_idle(24);
+    ring.flush();
+    expect_register(LANE_EN_ADDRESS, {4'h0, lanes_used}, 8'h0F, "LANE_EN after malformed frames");
+
+    // status under traffic
+    wait_words(channels_used, 64, "before the output started");
+    for (int lane = 0; lane < 3; lane++)
+      check_lane_in_frame(lane);
+    for (int channel = 0; channel < 3; channel++)
+      check_channel_status(channel, 1'b0);
+
+    check_overhead_reads();
+
+    // core domain in reset does not answer
+    arm_channels(channels_used, 1'b0);
+    core_rst_n = 1'b0;
+    read_register(channel_status(0, CHAN_STATUS), value, UNAVAILABLE);
+    core_rst_n = 1'b1;
+    ring_idle(10);
+    read_register(channel_status(0, CHAN_STATUS), value);
+
+    ring_reset_packets();
+    check_minimum_words(minimum_words);
+  endtask
+
+  // Reads of the overhead window run back to back over more than two frames.
+  // Every read must return the bytes of one frame already demapped.
+  task automatic check_overhead_reads();
+    logic [7:0] bytes [64];
+    realtime    started;
+    realtime    finished;
+    int         frame;
+    int         previous_frame;
+    int         latest;
+    int         spanning;
+    int         first;
+    realtime    stop_time;
+
+    // the window reads 0 until the channel has completed a frame
+    first = -1;
+    for (int record = 0; record < record_count[0]; record++)
+      if (record_payload_bit[0][record] == start_position[0])
+        first = record;
+    if (first < 0 || first + 1 >= record_count[0])
+      fail("channel 0 did not start at a frame of lane 0");
+    wait (lane_index[0] >= record_word[0][first + 1] + 200);
+
+    previous_frame = -1;
+    spanning = 0;
+    stop_time = $realtime + 2.2 * FRAME_WORDS * lane_period[0];
+    while ($realtime < stop_time) begin
+      started = $realtime;
+      latest = -1;
+      for (int record = 0; record < record_count[0]; record++)
+        if (record_time[0][record] > 0.0 && record_time[0][record] < started)
+          latest = record;
+      for (int offset = 0; offset < 64; offset++)
+        read_register(overhead_window(0, offset), bytes[offset]);
+      finished = $realtime;
+      frame = lanes[0].source.find_overhead(bytes);
+      if (frame < 0)
+        fail($sformatf("overhead window read at %0.1f ns matches no frame (bytes 0..7 %02h %02h %02h %02h %02h %02h %02h %02h)",
+                       started, bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5], bytes[6], bytes[7]));
+      if (frame < previous_frame || frame > latest || frame < latest - 2)
+        fail($sformatf("overhead window read at %0.1f ns returned frame %0d while frame %0d was driven", started, frame, latest));
+      for (int record = 0; record < record_count[0]; record++)
+        if (record_time[0][record] > started + 50.0 && record_time[0][record] < finished - 200.0)
+          spanning++;
+      previous_frame = frame;
+    end
+    if (spanning == 0)
+      fail("no overhead window read spanned a frame start");
+    $display("overhead window: %0d reads spanned a frame start", spanning);
+  endtask
+
+  // A write cut by ring reset and a write whose first bytes come during
+  // reset are dropped. A write in the first cycle after reset is executed.
+  task automatic ring_reset_packets();
+    logic [9:0] script [$];
+    logic [7:0] value;
+    logic [7:0] reply [5];
+    logic [9:0] address;
+
+    address = channel_config(3, LOOP_GAIN);
+    write_register(address, 8'h11);
+    ring.flush();
+
+    script = '{{2'b11, 8'h00}, {2'b11, {6'h20, address[9:8]}}, {2'b01, address[7:0]}, {2'b01, 8'h5A}, {2'b01, 8'h00}};
+    for (int cycle = 0; cycle < 11; cycle++)
+      script.push_back({2'b00, 8'h00});
+    script.push_back({2'b01, 8'h00});
+    script.push_back({2'b01, {6'h20, address[9:8]}});
+    script.push_back({2'b11, address[7:0]});
+    script.push_back({2'b11, 8'h6B});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b10, 8'h00});
+    disturb_channels(4'hF);
+    ring.play(script);
+    ring_idle(24);
+    while (ring.replies.size() > 0) begin
+      if (ring.reply_lengths[0] == 5 && ring.replies[0][7:0] == DONE)
+        fail("a packet that started during ring reset was executed");
+      void'(ring.replies.pop_front());
+      void'(ring.reply_lengths.pop_front());
+    end
+    read_register(address, value);
+    if (value == 8'h5A || value == 8'h6B)
+      fail($sformatf("LOOP_GAIN of channel 3 took %02h from a packet that ring reset dropped", value));
+
+    script.delete();
+    script.push_back({2'b01, 8'h00});
+    for (int cycle = 0; cycle < 15; cycle++)
+      script.push_back({2'b00, 8'h00});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b11, {6'h20, address[9:8]}});
+    script.push_back({2'b11, address[7:0]});
+    script.push_back({2'b11, 8'h7C});
+    script.push_back({2'b11, 8'h00});
+    script.push_back({2'b10, 8'h00});
+    ring.flush();
+    ring.play(script);
+    ring.wait_full_reply(reply);
+    if (reply[4] != DONE)
+      fail($sformatf("write in the first cycle after ring reset answered %02h", reply[4]));
+    expect_register(address, 8'h7C, 8'hFF, "LOOP_GAIN written in the first cycle after ring reset");
+  endtask
+
+  // FRAMING
+
+  task automatic run_framing();
+    int         first_bad [4];
+    int         lost_word [4];
+    int         found_word [4];
+    logic       moved [4];
+    logic [3:0] disturbed;
+
+    // locate each lane's disturbance in the reference framer
+    disturbed = 4'h0;
+    for (int lane = 0; lane < 4; lane++) begin
+      first_bad[lane] = -1;
+      lost_word[lane] = -1;
+      found_word[lane] = -1;
+      moved[lane] = 1'b0;
+      for (int record = 1; record < record_count[lane]; record++) begin
+        if (record_kind[lane][record] == ERRORED || record_kind[lane][record] == LOST)
+          if (first_bad[lane] < 0)
+            first_bad[lane] = record - 1;
+        if (record_kind[lane][record] == LOST && lost_word[lane] < 0) begin
+          lost_word[lane] = record_word[lane][record];
+          disturbed[lane] = 1'b1;
+          for (int later = record + 1; later < record_count[lane]; later++) begin
+            if (record_kind[lane][later] == CONFIRMED) begin
+              found_word[lane] = record_word[lane][later];
+              break;
+            end
+          end
+          if (record + 1 < record_count[lane])
+            moved[lane] = record_offset[lane][record + 1] != record_offset[lane][record]
+                          || (record_word[lane][record + 1] - record_word[lane][record]) % FRAME_WORDS != 0;
+        end
+      end
+      $display("lane %0d: IN_FRAME at word %0d, OOF at word %0d, IN_FRAME again at word %0d",
+               lane, in_frame_word[lane], lost_word[lane], found_word[lane]);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      if (disturbed[lane]) begin
+        arm_word[lane] = record_word[lane][first_bad[lane]];
+        arm_word_skip[lane] = moved[lane];
+      end
+    end
+    bring_up();
+
+    // lanes that end early are read first
+    for (int lane = 0; lane < 4; lane++) begin
+      if (disturbed[lane])
+        continue;
+      wait_lane_status_point(lane);
+      check_lane_in_frame(lane);
+      check_lane_counters(lane);
+    end
+
+    // status while out of frame, then after frame is found again
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!disturbed[lane])
+        continue;
+      if (found_word[lane] < 0)
+        fail($sformatf("lane %0d never regains frame in the reference framer", lane));
+      wait (lane_index[lane] >= lost_word[lane] + 200);
+      if (lane_index[lane] > found_word[lane] - 400)
+        fail($sformatf("lane %0d regained frame before its status could be read", lane));
+      expect_register(lane_register(lane, LANE_STATUS), 8'h02, 8'h03, $sformatf("lane %0d LANE_STATUS out of frame", lane));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!disturbed[lane])
+        continue;
+      wait (lane_index[lane] >= found_word[lane] + 200);
+      check_lane_in_frame(lane);
+      check_lane_counters(lane);
+    end
+
+    wait_words(disturbed, minimum_after_resync, "before the output resumed after loss of frame");
+    for (int channel = 0; channel < 4; channel++)
+      if (resyncs[channel] != (disturbed[channel] ? 1 : 0))
+        fail($sformatf("channel %0d resynchronised %0d times", channel, resyncs[channel]));
+    check_minimum_words(minimum_words);
+  endtask
+
+  // RATE LOOP
+
+  // Lanes 0 and 2 run 100 ppm fast and lanes 1 and 3 100 ppm slow, all on the
+  // same stream. The fill of a fast lane then gains on its slow partner by
+  // 2e-4 of the client rate, and with KP = 15 its step code gains half of
+  // that per word. The trend of the code over the window (a least-squares
+  // slope) is compared, because the mean also holds a start offset of about
+  // one word that does not depend on the lane rate.
+  real trend_count;
+  real trend_time [4];
+  real trend_time_squared [4];
+  real trend_code [4];
+  real trend_product [4];
+
+  always @(posedge core_clk) begin
+    if (step_window) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        trend_time[channel] += trend_count;
+        trend_time_squared[channel] += trend_count * trend_count;
+        trend_code[channel] += real'(signed'(chan_pi_step[channel]));
+        trend_product[channel] += trend_count * real'(signed'(chan_pi_step[channel]));
+      end
+      trend_count += 1.0;
+    end
+  end
+
+  function automatic real code_movement(input int channel);
+    real slope;
+    slope = (trend_count * trend_product[channel] - trend_time[channel] * trend_code[channel])
+            / (trend_count * trend_time_squared[channel] - trend_time[channel] * trend_time[channel]);
+    return slope * trend_count;
+  endfunction
+
+  task automatic run_rate_loop();
+    real movement [4];
+    real rate [4];
+    real expected;
+
+    trend_count = 0.0;
+    foreach (trend_time[channel]) begin
+      trend_time[channel] = 0.0;
+      trend_time_squared[channel] = 0.0;
+      trend_code[channel] = 0.0;
+      trend_product[channel] = 0.0;
+    end
+    bring_up();
+    wait_words(4'hF, 64, "before the output started");
+    // The fill difference moves in steps of one word, so the window must hold
+    // a drift of well over one word.
+    #10000;
+    step_window = 1'b1;
+    wait_status_point();
+    step_window = 1'b0;
+    for (int channel = 0; channel < 4; channel++)
+      check_channel_status(channel, 1'b0);
+
+    expected = 2.0e-4 * real'(nominal[0]) / 16777216.0 * 0.5 * trend_count;
+    for (int channel = 0; channel < 4; channel++) begin
+      movement[channel] = code_movement(channel);
+      rate[channel] = real'(step_valids[channel]) / real'(step_cycles) / (real'(nominal[channel]) / 16777216.0);
+      $display("channel %0d: lane period %0.6f ns, pi_step mean %0.3f, movement %0.3f, valid rate %0.5f of NOMINAL",
+               channel, lane_period[channel], trend_code[channel] / trend_count, movement[channel], rate[channel]);
+      if (rate[channel] < 0.99 || rate[channel] > 1.01)
+        fail($sformatf("channel %0d valid rate is %0.5f of NOMINAL", channel, rate[channel]));
+    end
+    $display("pi_step movement expected between fast and slow lanes: %0.3f", expected);
+    if (movement[0] - movement[1] < 0.5 * expected || movement[2] - movement[3] < 0.5 * expected)
+      fail($sformatf("pi_step does not follow the lane rate: fast lanes move %0.3f and %0.3f, slow lanes %0.3f and %0.3f",
+                     movement[0], movement[2], movement[1], movement[3]));
+
+    check_minimum_words(minimum_words);
+  endtask
+
+  // SETUP
+
+  // Runs that do not measure a lane rate play their lanes at 1 ns, with
+  // NOMINAL scaled to match, because lock takes a whole lane frame.
+  localparam real FAST_RATIO = 1000.0 / 2884.0;
+
+  task automatic configure();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_file[lane] = lane;
+      channel_file[lane] = lane;
+      clock_ratio[lane] = 1.0;
+      lane_phase[lane] = 0.13;
+      arm_count[lane] = 0;
+      arm_skip[lane] = 1'b0;
+    end
+    nominal_follows_clock = 1'b1;
+    lanes_used = 4'hF;
+    lanes_held = 4'h0;
+    channels_used = 4'hF;
+    full_file = 1'b0;
+    minimum_window = 0;
+    minimum_words = 3000;
+    minimum_after_resync = 300;
+
+    case (test_name)
+      "workload": begin
+        case_dir = "tests/cases/workload";
+        minimum_window = 9000;
+      end
+      "bonded_a": begin
+        // 2 ns keeps each lane under the half word per cycle of its deskew queue
+        case_dir = "tests/cases/bonded_a";
+        for (int lane = 0; lane < 4; lane++)
+          clock_ratio[lane] = 2000.0 / 2884.0;
+        minimum_words = 2000;
+      end
+      "bonded_c":  begin
+        case_dir = "tests/cases/bonded_c";
+        minimum_words = 2000;
+      end
+      "stress":
+        case_dir = "tests/cases/stress";
+      "stm64_jc": begin
+        case_dir = "tests/cases/stm64_jc";
+        full_file = 1'b1;
+      end
+      "bonded_b": begin
+        case_dir = "tests/cases/bonded_b";
+        minimum_words = 2000;
+        for (int lane = 0; lane < 4; lane++)
+          lane_phase[lane] = 0.13 + 0.61 * real'(lane);
+      end
+      "resets_alone": begin
+        case_dir = "tests/cases/stm64_jc";
+        minimum_words = 900;
+      end
+      "resets_all": begin
+        case_dir = "tests/cases/workload";
+        for (int lane = 0; lane < 4; lane++)
+          clock_ratio[lane] = FAST_RATIO;
+        // 100 words before the resets and 300 after, because lane 3 of the
+        // case ends half a frame after its channel can resume
+        minimum_words = 400;
+      end
+      "ring": begin
+        case_dir = "tests/cases/stm64_jc";
+        for (int lane = 0; lane < 4; lane++)
+          clock_ratio[lane] = FAST_RATIO;
+        lanes_used = 4'h7;
+        lanes_held = 4'h8;
+        channels_used = 4'h7;
+        minimum_words = 2000;
+      end
+      "framing": begin
+        case_dir = "tests/cases/framing";
+        for (int lane = 0; lane < 4; lane++)
+          clock_ratio[lane] = FAST_RATIO;
+        minimum_words = 3000;
+        minimum_after_resync = 1000;
+      end
+      "rate_loop": begin
+        case_dir = "tests/cases/workload";
+        nominal_follows_clock = 1'b0;
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_file[lane] = 0;
+          channel_file[lane] = 0;
+          clock_ratio[lane] = lane % 2 == 0 ? 1.0 / 1.0001 : 1.0 / 0.9999;
+          lane_phase[lane] = lane < 2 ? 0.3 : 1.7;
+        end
+      end
+      default:
+        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  endtask
+
+  // MAIN
+
+  initial begin
+    lane_rst_n = 4'h0;
+    core_rst_n = 1'b0;
+    lane_load = 1'b0;
+    lane_drive = 4'h0;
+    checker_load = 1'b0;
+    core_period = 0.0;
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test= given");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    configure();
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.88888;
+    $display("test %s, case %s, core period %0.5f ns", test_name, case_dir, core_period);
+
+    load_case();
+    deadline = 20000.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (20000.0 + 1.2 * real'(lane_count[lane]) * lane_period[lane] > deadline)
+        deadline = 20000.0 + 1.2 * real'(lane_count[lane]) * lane_period[lane];
+
+    case (test_name)
+      "resets_alone": run_resets_alone();
+      "resets_all":   run_resets_all();
+      "ring":         run_ring();
+      "framing":      run_framing();
+      "rate_loop":    run_rate_loop();
+      default:        run_traffic();
+    endcase
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
