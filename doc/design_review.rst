@@ -5,94 +5,101 @@ The plan was reviewed before design work through independent reads of the block'
 requirements and the plan, by readers who had no part in it, and each case below was
 checked against the plan and the kit's files before the plan was fixed. R1 to R11
 come from a first round of three reads (ordinary operation, limits and mode changes,
-budgets) and S1 to S4 from a second read, all of whose cases held. No test or run
-named below has been made yet.
+budgets) and S1 to S4 from a second read, all of whose cases held.
 
-===  =====================================  ========  =================================  =======================
-ID   Failing case                           Severity  Fix, or reason for none            Covered by (planned)
-===  =====================================  ========  =================================  =======================
+The testbench runs named below all pass at commit 2249591. The flow runs r01
+(commit ed0abe0) and r02 (commit 49fd5c9) reached detailed placement. Entries marked
+planned have not been run. R6, R10 and R11 wait for later flow runs (sign-off timing
+in ``shift``, IR drop and the clock tree), and the east-edge hold check of S3 is not
+written yet.
+
+===  =====================================  ========  =================================  ==========================
+ID   Failing case                           Severity  Fix, or reason for none            Test or run
+===  =====================================  ========  =================================  ==========================
 R1   Bonded OTU3 at zero skew. A lane sees  serious   Align on the OTU3 frame boundary   ``bonded_a``,
      its FAS once in four OTU3 frames, so             every 1,020 lane words, numbered   ``bonded_b``,
-     the lanes' frame starts lie 1,020 to             (m + position / 1020) mod 4, and   ``bonded_c``
+     the lanes' frame starts lie 1,020 to             (m + position / 1020) mod 4, and   ``bonded_c`` (pass)
      3,060 words apart, which overflows               start reading at number 0.
      the queue and pairs different frames.
-R2   Logical lane 2 on physical lane 0.     serious   The deskew reads m from the        as R1, three lane
-     The mux selects by logical lane, but             descrambled MFAS byte of the word  orders
-     m was known only in the lane domain              at lane position 1. No new
+R2   Logical lane 2 on physical lane 0.     serious   The deskew reads m from the        ``bonded_a`` (order 2, 0,
+     The mux selects by logical lane, but             descrambled MFAS byte of the word  3, 1), ``bonded_b``,
+     m was known only in the lane domain              at lane position 1. No new         ``bonded_c`` (pass)
      and the 46-bit buffer word has no                crossing.
      room for it.
-R3   Bonded mode at one lane word per core  serious   A lockstep read takes the port     ``bonded_b``,
-     cycle. The single-port queue needs a             and the elastic buffer pops only   ``bonded_c`` at 600 ns
-     write and a read per word, and a                 when it is free. The queue is      of skew, ``stress``
+R3   Bonded mode at one lane word per core  serious   A lockstep read takes the port     ``bonded_b`` at 600 ns of
+     cycle. The single-port queue needs a             and the elastic buffer pops only   skew, ``stress`` at 1 ns
+     write and a read per word, and a                 when it is free. The queue is      lanes (pass)
      two-word staging register overflows              specified at 0.5 word per cycle,
      on the third word.                               1.62 times the fastest lane.
-R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A 32-word FIFO sits in front of    ``stress`` at the
-     words back to back needs two cycles a  at 16     each narrower or growing stage,    chosen width, FC-1200
-     word, and FC-1200 grows a 32-bit word  bits      which sustains 1.5 times the       on two lanes
-     to 32.94 bits. Without a buffer or               fastest client. The width rule
-     backpressure, words are lost.                    stays, because 16 bits still
-                                                      carry 18 Gb/s.
+R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A FIFO sits in front of each       ``stress`` at 32 bits
+     words back to back needs two cycles a  at 16     narrower or growing stage, which   (pass). The 16-bit width
+     word, and FC-1200 grows a 32-bit word  bits      sustains 1.5 times the fastest     is not built into a run.
+     to 32.94 bits. Without a buffer or               client. The FC-1200 FIFO is 16
+     backpressure, words are lost.                    words at 32 bits and 32 at 16,
+                                                      from the measured peaks. The
+                                                      width is 32.
 R5   Lane reset alone with both pointers    serious   Pointers do not jump. A reset of   ``resets_alone``,
-     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all``
-     and the core reads 51 stale words. A             reader drains. Pointers are
-     4-cycle core reset ends before the               zeroed only while both sides are
+     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass). A
+     and the core reads 51 stale words. A             reader drains. Pointers are        random start state is
+     4-cycle core reset ends before the               zeroed only while both sides are   planned.
      lane sees it.                                    in reset. Minimum lengths are 16
                                                       lane, 32 core and 16 ring cycles.
-R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    sign-off timing of
-     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  ``shift`` at SS and FF,
-     through an ICG with SE at 1, so 4,400            a timed input (2.0 ns) in the      scan shift simulation
-     gated flops get no repair in the                 flow and in sign-off.
+R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    planned: sign-off timing
+     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  of ``shift`` at SS and FF
+     through an ICG with SE at 1, so 4,400            a timed input (2.0 ns) in the      in a later flow run, and
+     gated flops get no repair in the                 flow and in sign-off.              the scan shift simulation
      flow.
-R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, a packet
-     after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      after reset and one
-     synchronized reset loses the header              packet that starts in the first    across it
+R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
+     after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      (pass)
+     synchronized reset loses the header              packet that starts in the first
      and reads the rest as one, so a write            cycle after reset is executed,
      can reach the wrong slice.                       and one whose first byte came
                                                       during reset is forwarded but not
                                                       executed.
-R8   A ring read of the 4-byte APS/PCC      minor     Three overhead banks rotate at     ``ring``, a read across
-     field in bonded mode. Four byte reads            frame start, and a read of offset  a bank swap
+R8   A ring read of the 4-byte APS/PCC      minor     Three overhead banks rotate at     ``ring``, window reads
+     field in bonded mode. Four byte reads            frame start, and a read of offset  across frame starts (pass)
      take 60 ns or more, and 2% of them               0 snapshots the last complete
      straddle the row-4 rewrite of a                  frame with one handshake.
      single bank.
-R9   A 135 um stripe with four macros       serious   Columns are sized by content: 12   first placement,
-     (47.9 um plus 16 um of halos) and                um lane, 43 um demap, 10 um        density per column
-     five even 14 um gaps leaves a 15 um              between the banks, 6 um output.
-     demap column, less than its flops                They are derived again after the
-     alone.                                           first synthesis.
-R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on the M9     sign-off IR on the
-     per bump at 50 um. The SRAMs alone               straps, a power estimate is        workload's power
-     are 1.3 W/mm2 and the block at least             stated, and the grid is finer
+R9   A 135 um stripe with four macros       serious   Columns are sized by content and   r01 and r02 placement.
+     (47.9 um plus 16 um of halos) and                derived from the synthesized       Density per column is not
+     five even 14 um gaps leaves a 15 um              area. In r02 they are 17 um lane,  measured yet.
+     demap column, less than its flops                61.84 um demap, 10.01 um between
+     alone.                                           the banks and 17 um east.
+R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on the M9     planned: sign-off IR on
+     per bump at 50 um. The SRAMs alone               straps, a power estimate is        the workload's power in a
+     are 1.3 W/mm2 and the block at least             stated, and the grid is finer      later flow run
      1.9 W/mm2, and the kit's recorded                over the client banks.
      2.7% at 1.6 W/mm2 scales to over 3%.
-R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     clock script at each
-     leaf after the tree is built. A BUFx4            has a clock buffer of its own,     corner
-     leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced
-     typical corner (limit 60 ps) and                 with the flops.
+R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     planned: the clock script
+     leaf after the tree is built. A BUFx4            has a clock buffer of its own,     at each corner, once a
+     leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  later flow run builds the
+     typical corner (limit 60 ps) and                 with the flops.                    clock tree
      delays its flops by about 23 ps.
-S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload``,
-     The 10.31 Gb/s payload expanded by               descrambling, superblock           ``stress``
+S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload``, ``stress``
+     The 10.31 Gb/s payload expanded by               descrambling, superblock           (pass)
      528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit
      GFP headers and CRCs go out as client            blocks and x^58 rescrambling are
      data, and block starts are lost.                 specified. The stimulus is built
                                                       from the ITU-T G.709 mapping.
-S2   Pacing and step code at different      serious   The truncation remainder is        ``rate_loop``, ticks
-     precision. At 100.25 steps, valid                carried into the next code, the    against the sum of
-     paces at 100.25 while the code stays             pacer adds the registered code,    NOMINAL plus eight
-     at 100. At 1 ppm a step, a 9.95 Gb/s             and the code's sign, weight and    times the code
+S2   Pacing and step code at different      serious   The truncation remainder is        ``rate_loop``, and the
+     precision. At 100.25 steps, valid                carried into the next code, the    pacer check in every run
+     paces at 100.25 while the code stays             pacer adds the registered code,    (pass)
+     at 100. At 1 ppm a step, a 9.95 Gb/s             and the code's sign, weight and
      client slips one word in 13 ms and a             update interval are specified.
      16-word PHY FIFO overflows in about
      0.1 s.
-S3   East-edge timing without insertion     serious   The output registers get a clock   sign-off port timing,
-     delay. Data are due 462 ps after the             branch at 300 ps (147 ps left),    east-edge hold check
-     port edge, and a 350 ps tree leaves              and a project check captures
-     94 ps. An output register 80 ps early            ``chan*`` with a clock delayed by
-     fails hold at the PHY at FF, yet the             the balanced latency at each
-     block's check passes.                            corner.
-S4   A status read of a lane held in        serious   The wait is bounded by the node's  ``ring``,
-     reset. No acknowledge returns, the               delay and answered with status     ``resets_alone``
-     reply is undefined, and a late                   02. No new request starts while a
+S3   East-edge timing without insertion     serious   The output delay counts from the   r02 constraints at
+     delay. Data are due 462 ps after the             mean core clock arrival at the     placement. Planned:
+     port edge, and a 350 ps tree leaves              output registers, for setup and    sign-off port timing and
+     94 ps. An output register 80 ps early            hold, and a project check will     the east-edge hold check
+     fails hold at the PHY at FF, yet the             capture ``chan*`` with a clock
+     block's check passes.                            delayed by the balanced latency
+                                                      at each corner.
+S4   A status read of a lane held in        serious   The wait is bounded by the node's  ``ring`` (02 from a lane
+     reset. No acknowledge returns, the               delay and answered with status     or core in reset),
+     reply is undefined, and a late                   02. No new request starts while a  ``resets_alone`` (pass)
      acknowledge after the reset can be               handshake is open, and each
      taken for the next read.                         reset's rules and minimum length
                                                       include the handshake.
-===  =====================================  ========  =================================  =======================
+===  =====================================  ========  =================================  ==========================

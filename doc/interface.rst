@@ -192,8 +192,8 @@ G.7041. The demapper implements the following.
   is a header error.
 * The 8,796-byte payload area of a client frame is a 4-byte type header (type field
   1802, then a tHEC computed like the cHEC), 17 superblocks of 516 bytes, and 20
-  reserved bytes that are ignored. A tHEC mismatch counts in GFP_HEC_ERR_COUNT, and
-  the frame is still used.
+  reserved bytes that are ignored. The tHEC is checked only on delivered frames. A
+  mismatch counts in GFP_HEC_ERR_COUNT, and the frame is still used.
 * Payload areas are scrambled with the self-synchronous x^43 + 1 scrambler, so
   d[i] = s[i] ^ s[i-43] over the payload areas only, with the history carried across
   frames.
@@ -206,15 +206,20 @@ Delineation has three states.
   8796, and moves to PRESYNC on the first one found.
 * PRESYNC expects the next header 4 + PLI bytes later. A correct header there moves
   to SYNC, and anything else returns to HUNT.
-* In SYNC an errored core header returns to HUNT and counts in GFP_HEC_ERR_COUNT.
-* Only frames whose header was seen in SYNC deliver superblocks, including the frame
-  whose header moved PRESYNC to SYNC.
+* In PRESYNC and in SYNC an errored core header (a cHEC mismatch, or a PLI other
+  than 0 and 8796) returns to HUNT and counts in GFP_HEC_ERR_COUNT.
 
-When HUNT finds a header, the x^43 history is loaded with the 43 line bits in front
-of it. These are the scrambled tail of the previous payload area when the previous
-frame was a client frame. The first delivered frame is therefore descrambled
-correctly unless both frames in front of it were idle, in which case its first 43
-payload bits (the type header and 11 bits of the first superblock) are wrong.
+The x^43 history is unknown after a hunt, until the payload area of one client frame
+has passed the descrambler. A frame is delivered only when that has happened before
+its header is checked in PRESYNC or SYNC.
+
+* The frame whose header HUNT found is never delivered.
+* When that frame is a client frame, delivery starts with the next frame, whose
+  header moves PRESYNC to SYNC.
+* When it is an idle frame, the client frame that follows it is not delivered
+  either, and output starts one client frame later.
+* Once delivery has started, every client frame seen in SYNC is delivered until the
+  next return to HUNT.
 
 A 513-bit block starts with a flag bit.
 
@@ -311,8 +316,9 @@ width before the saturating add. R is a 16-bit unsigned remainder.
 * code = sat8(v >>> 16), and R = v[15:0], or R = 0 when the code saturated
 
 The remainder is carried into the next update, and the mean code equals
-mean(u) / 65,536. From a fill sample to the registered code takes at most 9 core
-cycles. I, R and the code are held at 0 while reading has not started.
+mean(u) / 65,536. The step code on the port is registered 6 core cycles after the
+fill sample is taken, and never more than 9 (an assertion in the RTL). I, R and the
+code are held at 0 while reading has not started.
 
 In bonded mode the pacer and loop of channel 0 drive all four channels. The four
 fills are equal, because each 16-byte word writes all four buffers in one cycle. The
@@ -369,8 +375,11 @@ the node, about 35 ns after the read starts. Otherwise the packet leaves with st
 * A domain in reset does not answer, and the read gets 02.
 * An answer that arrives after its packet left is dropped and is not taken for a
   later read.
-* A lane handshake takes at most about 27 ns (6 ring cycles). Reads of one domain in
-  packets that start at least 8 ring cycles apart do not find it open.
+* A lane handshake takes at most about 27 ns (6 ring cycles). The core target
+  answers four core cycles after its read, and a core handshake takes at most about
+  25 ns (5 ring cycles). Both answer within the node's fixed delay.
+* Reads of one domain in packets that start at least 8 ring cycles apart do not find
+  it open.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,9 +446,11 @@ Offset  Register           Access  Reset  Bits
 +1      NJO_COUNT          RO      00     frames with NJO data
 +2      PJO_COUNT          RO      00     frames with PJO stuff
 +3      JC_DISAGREE_COUNT  RO      00     frames whose JC copies differ
-+4      FILL               RO      00     fill in words, bits 9:2, FF when full (1,024 words)
++4      FILL               RO      00     bits 9:2 of the fill in words, FF when full (1,024
+                                          words)
 +5      PI_STEP            RO      00     current step code
-+6      GFP_HEC_ERR_COUNT  RO      00     cHEC errors in PRESYNC and SYNC, tHEC mismatches
++6      GFP_HEC_ERR_COUNT  RO      00     core header errors in PRESYNC and SYNC, tHEC
+                                          mismatches of delivered frames
 +7      REALIGN_COUNT      RO      00     deskew realignments, channel 0 only (0 elsewhere)
 ======  =================  ======  =====  ==========================================================
 

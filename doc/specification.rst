@@ -11,16 +11,20 @@ client) striped as OTL3.4. FEC has already been corrected on the line card, and 
 columns are dropped here.
 
 The block is implemented flat, as the single level ``cbr_demap``, in the ASAP7 PDK
-with OpenROAD-flow-scripts. It runs its core at 1.125 GHz and holds about 52,000
-placed instances (estimate) and 16 SRAM macros. We considered four hardened channel
+with OpenROAD-flow-scripts. It runs its core at 1.125 GHz. The plan estimated
+52,000 placed instances, and the placed design holds 84,515 instances and 16 SRAM
+macros (run r02). We considered four hardened channel
 partitions and rejected them, because bonded mode ties all four lanes together on
 the core clock (deskew, 128-bit reassembly and lockstep demap).
 
 Formats, ports, registers, reset behaviour and the outcome of conflicts are given in
 the companion note *cbr_demap ports and registers*. This note covers the structure,
-the floorplan, the clocks and the budgets. Nothing has been synthesized, placed or
-simulated yet. The figures below are estimates, derived as shown, or values read
-from the kit's LEF and Liberty files.
+the floorplan, the clocks and the budgets. Measured figures name their run. The flow
+runs r01 (commit ed0abe0) and r02 (commit 49fd5c9) went from synthesis to detailed
+placement, and the testbench runs pass at commit 2249591. The clock tree, routing,
+sign-off timing, power, IR drop, DRC, LVS, coverage and gate-level simulation have
+not been run, so the clock, power and IR figures below are still estimates. Other
+figures are derived as shown or read from the kit's LEF and Liberty files.
 
 Data flow
 ---------
@@ -84,8 +88,48 @@ gearbox and of the client-buffer write staging. It is 32 by default. This
 implementation accepts only 16 and 32, because the gearbox and the staging build
 64-bit words and the width must divide 64. At 16 bits a channel still carries
 16 x 1.125 = 18 Gb/s, above each client (STM-64 9.95 Gb/s, FC-1200 10.52 Gb/s, and a
-quarter of STM-256, 9.95 Gb/s). The value is chosen after the first synthesis to
-bring the placed instance count nearest 52,000.
+quarter of STM-256, 9.95 Gb/s).
+
+The rule was to choose the width that brings the placed instance count nearest
+52,000. We chose 32. At 16 bits every channel needs the ``narrow_stage`` gearbox
+with its 32-word FIFO, and the FC-1200 input FIFO doubles to 32 words (see FC-1200
+path), so 16 bits gives a larger design, not a smaller one. Runs r01 and r02 were
+made at 32 bits.
+
+Size and timing at placement
+----------------------------
+
+Both runs used the ``func`` constraints and were timed at the slow corner with ideal
+clocks and placement parasitics.
+
+=================================  ===============  ===============
+Figure                             r01 (ed0abe0)    r02 (49fd5c9)
+=================================  ===============  ===============
+synthesized cells                  126,611          81,492
+flops                              26,633           22,238
+clock gates                        296              380
+SRAM macros                        16               16
+``fc_path`` cells per channel      9,449            4,817
+instances after placement          125,293          84,515
+taps after placement               7,193            6,078
+buffers after placement            15,433           10,201
+core (um)                          177.39 x 284.04  157.79 x 252.72
+utilization                        53.4%            52.9%
+core_clk WNS, global placement     -10.2 ps         +79.6 ps
+core_clk WNS, detailed placement   -8.8 ps          +75.1 ps
+=================================  ===============  ===============
+
+In r02 the lane clocks keep more than 1.5 ns of slack and ``ring_clk`` 1.9 ns. The
+worst core endpoints are the elastic-buffer read pointers, whose enable comes from
+the deskew's pop decision in bonded mode.
+
+The design is 1.6 times the estimate (84,515 against 52,000 instances). The estimate
+left out two things that this specification requires in every channel. The FC-1200
+chain takes about 19,300 cells in the four channels at r02, and the three overhead
+banks per channel take about 14,000 cells in all. Together they account for the
+difference. In r01 the FC-1200 chain was twice as large, because the expander built
+all eight 66-bit blocks of a 513-bit block at once. Run r02 made the expander serial
+and sized its input FIFO from the drain rate, as described under FC-1200 path.
 
 Units and pipeline
 ------------------
@@ -165,20 +209,44 @@ channel, sixteen in bonded mode). In bonded mode the four units run in lockstep 
 the 128-bit word, and channel 3, which carries the justification bytes, broadcasts
 the decision.
 
-Where a stage is narrower than 32 bits or its output grows, a 32-word FIFO in front
-of it absorbs a burst of back-to-back words, and the stage sustains at least 1.5
-times the fastest client. With ``CHANNEL_WIDTH`` = 16 this is the ``narrow_stage``
-gearbox. The FC-1200 path always has one.
+Where a stage is narrower than 32 bits or its output grows, a FIFO in front of it
+absorbs a burst of back-to-back words, and the stage sustains at least 1.5 times the
+fastest client. With ``CHANNEL_WIDTH`` = 16 this is the 32-word FIFO of the
+``narrow_stage`` gearbox. The FC-1200 path always has one, sized below.
 
 FC-1200 path
 ~~~~~~~~~~~~
 
-The compacted OPU2e payload passes a 32-word ``sync_fifo``, GFP frame delineation,
+The compacted OPU2e payload passes an input ``sync_fifo``, GFP frame delineation,
 the x^43 payload descrambler, superblock and 513-bit block extraction, the expander
-to 66-bit blocks, the x^58 rescrambler and the output gearbox. The expander sustains
-32 x 513 / 528 = 31.1 input bits per cycle. The channel is offered
-10.3125 / 1.125 = 9.17 payload bits per cycle and must emit 10.52 / 1.125 = 9.35
-client bits per cycle. The margin is more than threefold at 32 bits.
+to 66-bit blocks, the x^58 rescrambler and the output gearbox.
+
+The expander is serial. It holds one 513-bit block and emits one 66-bit block per
+cycle, picking each straight from the held block, so a block takes eight cycles and
+the expander's latency is 9 cycles. The stages in front of it advance together and
+stop only while a finished 513-bit block waits for the expander. At 32 bits the
+gearbox limits the path to 32 output bits per cycle, and the chain sustains 31.9.
+The channel is offered 10.3125 / 1.125 = 9.17 payload bits per cycle and must emit
+10.52 / 1.125 = 9.35 client bits per cycle, so the margin is more than threefold.
+
+The input FIFO takes the words that arrive while the front stages stop. A payload
+word yields 32.74 output bits, so the path drains 32 / 32.74 = 0.98 word per cycle
+at 32 bits and 0.49 at 16 bits. A burst of 32 words at one word per cycle, the
+elastic buffer's depth, therefore leaves only a few words behind at 32 bits and
+about half the burst at 16 bits. We measured the peak fill with 32-word bursts,
+pairs of them back to back, and a sustained 0.83 word per cycle shaped by the
+elastic buffer. The depth leaves at least 4 words above each peak.
+
+===============  ==========  ==========  =============================================
+Width            Depth       Peak fill   Peak cause
+===============  ==========  ==========  =============================================
+32               16          5           elastic-buffer bursts at 0.83 word per cycle
+                                         (2 with back-to-back 32-word bursts)
+16               32          28          back-to-back 32-word bursts
+===============  ==========  ==========  =============================================
+
+An input word that finds the FIFO full is a design error and fires an assertion in
+simulation.
 
 Client buffer and rate loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,9 +397,9 @@ Rate loop latency
 ~~~~~~~~~~~~~~~~~
 
 The requirement allows 9 core cycles from the fill sample to the registered step
-code. The pipeline below registers the code 7 cycles after the sample, counting the
-cycle in which F is loaded as the first. The fill counter in front of it adds one
-more cycle between the buffer events and the sample.
+code. The pipeline below loads the port's step register 6 cycles after F is loaded,
+and an assertion in ``rate_loop`` fails if it ever takes more than 9. The fill
+counter in front adds one more cycle between the buffer events and the sample.
 
 =====  ===================  ========================================================================
 Stage  Register             Operation
@@ -366,8 +434,10 @@ byte reaches the last pipeline stage 7 ring cycles later (35 ns). A read of a la
 at 334.7 MHz needs at most 4 lane cycles from the request toggle to the acknowledge
 (synchronizer with its sampling phase, read, acknowledge), 12.0 ns, and at most 3
 ring cycles to synchronize and register the acknowledge, 15 ns. With the ring cycle
-that launches the request this is 32 ns, inside the 35 ns. The core handshake takes
-about 24 ns.
+that launches the request this is 32 ns, inside the 35 ns. The core target answers
+four core cycles after its read pulse (``core_status`` registers the data three
+cycles after the read), about 6.2 ns from the request to the acknowledge, and the
+core handshake takes at most about 25 ns.
 
 Floorplan
 ---------
@@ -376,53 +446,71 @@ Outline
 ~~~~~~~
 
 The core is a rectangle 1.6 times as tall as it is wide (ORFS ``CORE_ASPECT_RATIO``
-1.6) at a starting utilization of 53% of cells and macros. The first estimate is
-8,000 um2 of cells and 7,430 um2 of macros
-(8 x 16.72 x 42 + 4 x 8.36 x 42 + 4 x 6.08 x 16.8). That needs
-15,430 / 0.53 = 29,100 um2, or about 135 um x 216 um. This outline is an estimate,
-to be replaced by the first synthesis.
+1.6) at a starting utilization of 53% of cells and macros. The plan's first estimate
+was 8,000 um2 of cells and 7,430 um2 of macros
+(8 x 16.72 x 42 + 4 x 8.36 x 42 + 4 x 6.08 x 16.8), which needs
+15,430 / 0.53 = 29,100 um2, or about 135 um x 216 um.
+
+``floorplan.py`` now sizes the outline from the synthesized netlist, with every flop
+counted at the area of its scan twin. The width is the square root of the core area
+over 1.6, floored to the site, and the height is four stripes snapped to the row.
+In r02 this gave a core of 157.79 um x 252.72 um (39,876 um2, 52.9% utilized after
+placement), four stripes of 63.18 um and a die of 159.95 um x 254.88 um with a
+1.08 um margin. The outline of r01 was 177.39 um x 284.04 um. The outline is fixed
+at RTL freeze, which has not been declared.
 
 Stripes and columns
 ~~~~~~~~~~~~~~~~~~~
 
-The core is cut into four horizontal stripes of 54 um, lane and channel 0 at the
-south. A 42 um macro with its 2 um halos takes 46 um. Each stripe's four macros sit
-in one row, centred, with a 4 um band of rows above and below. The macros and halos
-of one stripe take 47.88 + 16 = 63.9 um of the 135 um width. Between two macros
-there is either no row at all (the halos abut) or a channel of at least 14 um from
-edge to edge, to avoid slivers of rows.
+The core is cut into four horizontal stripes of equal height, lane and channel 0 at
+the south. A 42 um macro with its 2 um halos takes 46 um of the 63.18 um stripe. The
+four macros of a stripe sit in one row, centred on the stripe and snapped to the
+2.16 um grid on which rows and M4 tracks coincide. Between two macros there is
+either no row at all (the halos abut) or a channel, to avoid slivers of rows.
 
-Columns are sized by what they hold, not evenly. The figures below are the first
-allocation at the estimated width, from west to east. The first placement's density
-map per column replaces them.
+Every macro is placed R0, with its pins on the west edge, and none is mirrored. The
+plan's intent stays: each macro faces the logic that drives it from the west, and
+data runs west to east through the stripe. The macros and halos of one stripe take
+47.88 + 16 = 63.9 um of the width. Columns are sized by rule from west to east, and
+the demap column takes what is left.
 
 ==============  ==========  ========================================================================
 Column          Width (um)  Contents
 ==============  ==========  ========================================================================
-lane            12          input registers, framer, descrambler, elastic-buffer write side, read
-                            pointer logic and both pointer synchronizers
-elastic buffer  10.08       ``fakeregfile_32x46``, pins west, halos abutting the deskew RAM's
-deskew RAM      12.36       ``fakeram7_256x32``, mirrored so that its pins face east
-demap           43.1        deskew queue control, channel demap, FC-1200 path, rate loop, the
-                            channel's share of the corner turn
-client bank 0   20.72       ``fakeram_256x64``, mirrored so that its pins face the bank channel
-bank channel    10          bank mux, write staging and holding register (14 um edge to edge)
-client bank 1   20.72       ``fakeram_256x64``, pins west, facing the bank channel
-output          6           the 41 output registers of the channel
+lane            17          15 um of rows and the elastic buffer's west halo. Input registers,
+                            framer, descrambler, elastic-buffer write side, read pointer logic and
+                            both pointer synchronizers
+elastic buffer  6.08        ``fakeregfile_32x46``
+gap             4           the two halos abut, no rows
+deskew RAM      8.36        ``fakeram7_256x32``, pins facing the gap
+demap           61.84       macro edge to macro edge, halos included. Deskew queue control, channel
+                            demap, FC-1200 path, rate loop, bank write staging and the channel's
+                            share of the corner turn
+client bank 0   16.72       ``fakeram_256x64``, pins facing the demap column
+bank gap        10.01       macro edge to macro edge, a routing channel without rows that bank 1's
+                            pins face
+client bank 1   16.72       ``fakeram_256x64``
+east            17          the east halo and 15 um of rows for the 41 output registers
 ==============  ==========  ========================================================================
 
-Both elastic-buffer ports have their pins on the west edge. The core-side read logic
-and the two Gray synchronizers sit in the lane column next to the write side. That
-keeps each Gray bus within a few microns. The deskew RAM is mirrored because the
-logic that writes and reads it is in the demap column, and its halo then abuts the
-elastic buffer's with no row between them. This arrangement gives the demap column
-43 um, above the 35 um it needs.
+The side columns get 15 um of rows, because the tap cell step drops a row of exactly
+14 um once its end caps are counted. The demap column must keep at least 35 um of
+rows (39 um with halos), and in r02 it has 61.84 um, where the plan allocated 43 um
+at the estimated width. The deskew RAM and the second client bank have their pins
+away from the demap column, so their address, data and enable nets cross the gap
+or the macro beside them. Routing has not been run, so the cost of these nets is not
+known yet. The density map per column has not been measured, and the columns are
+still set by the rules above.
 
-Macros face the logic that drives them and are placed by script from the stripe
-geometry, on the placement grid. The reassembly mux and corner turn sit in the demap
-column on the boundary between stripes 1 and 2, so that no lane is more than two
-stripes from it. The ring node runs along the north edge of stripe 3, and its
-register file sits in the demap column of that stripe.
+Both elastic-buffer ports have their pins on the west edge. The core-side read logic
+and the two Gray synchronizers sit in the lane column next to the write side, which
+keeps each Gray bus within a few microns.
+
+The reassembly mux and corner turn are meant to sit in the demap column on the
+boundary between stripes 1 and 2, so that no lane is more than two stripes from
+them. The ring node is meant to run along the north edge of stripe 3 with its
+register file in the demap column of that stripe. No region is set for either, and
+the placer places them.
 
 Pins
 ~~~~
@@ -442,47 +530,51 @@ test       south  scan inputs west of ``core_clk``, scan outputs east of it
 Clock structure
 ~~~~~~~~~~~~~~~
 
+The clock tree has not been built in a recorded run, and this section is the plan.
 The core clock enters at the south centre and runs on M7 with a non-default rule. A
-balanced trunk reaches the core centre (108 um) and splits along the vertical centre
-line, first to the middle of each stripe pair (54 um) and then to a tap in the
-middle of each stripe (27 um). Each tap sees 189 um of trunk with equal buffering.
-The tree builder finishes the leaves below the taps.
+balanced trunk reaches the core centre (126.4 um at the r02 outline) and splits
+along the vertical centre line, first to the middle of each stripe pair (63.2 um)
+and then to a tap in the middle of each stripe (31.6 um). Each tap sees 221 um of
+trunk with equal buffering. The tree builder finishes the leaves below the taps.
 
 Each of the 20 SRAM clock pins (16 on ``core_clk``, 4 on the lane clocks) has a
 clock buffer beside the pin, built as a tree sink and balanced with the flops. This
 keeps the 25 fF macro pin off the leaves that drive flops. The output registers of
-the east edge get a separate branch, balanced to 300 ps (see Port budgets). Each
+the east edge are kept close to the mean core clock arrival (see Port budgets). Each
 lane clock enters at its stripe's west edge and clocks only the lane column.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails,
-M5 and M6 stripes that step down to the rails and run over the macros (whose supply
-pins are on M4), and M8 and M9 straps. The power pins are on M9.
+M5 and M6 stripes at 5.4 um that step down to the rails and run over the macros
+(whose supply pins are on M4), a sparse M7 strap every 21.6 um, and M8 and M9 straps
+1.6 um wide every 10.8 um for each rail. Over the client banks the M5 pitch is
+halved. The power pins are on M9.
 
 The feed points for IR analysis are the chip's bumps, taken as a 50 um grid for each
 rail with VSS offset by 25 um from VDD. Each bump is a 16 um pad that lands on the
 M9 straps under it. Because the block's position under the bump grid is not known
-yet, the M9 straps of each rail are spaced closer than 16 um less the strap width,
-so that each pad covers a strap of its rail. The outline holds about 11 bumps per
-rail.
+yet, the M9 straps of each rail are spaced closer than 16 um less the strap width
+(10.8 um against 14.4 um), so that each pad covers a strap of its rail. The r02
+outline holds about 16 bumps per rail.
 
 Power and IR estimate
 ~~~~~~~~~~~~~~~~~~~~~
 
 The first estimate is 60 to 80 mW at the typical corner. The SRAMs take 38 mW at the
 stated macro powers (8 x 3 + 4 x 2 + 4 x 1.5 = 38 mW). The remaining 22 to 42 mW for
-logic and clock tree is an allowance, not the result of a run. Over 135 um x 216 um
-(0.0292 mm2) the block averages 2.1 to 2.7 W/mm2, and the SRAMs alone are 1.3 W/mm2.
-A client bank pair with its channel (43.4 um x 42 um) dissipates 6 mW of SRAM power,
-3.3 W/mm2, and about 3.5 W/mm2 with its staging and mux logic. These are the hot
-spots, and the M5, M6 and M8 pitch is halved over each bank pair.
+logic and clock tree is an allowance, not the result of a run. It was made for
+52,000 instances, and the r02 design is 1.6 times that size, so the logic share can
+be higher. Over the r02 core (0.0399 mm2) the block averages 1.5 to 2.0 W/mm2, and
+the SRAMs alone are 0.95 W/mm2. A client bank pair with its gap (43.4 um x 42 um)
+dissipates 6 mW of SRAM power, 3.3 W/mm2, and about 3.5 W/mm2 with its staging and
+mux logic. These are the hot spots, and the M5 pitch is halved over each bank.
 
-At 0.7 V the block draws 86 to 114 mA, about 10 mA per bump. The limit is 3% of each
+At 0.7 V the block draws 86 to 114 mA, about 5 to 7 mA per bump. The limit is 3% of each
 rail (21 mV at 0.7 V, 19 mV at 0.63 V). The bumps feed the block's M9 directly, and
-no drop of a parent grid is added to the block's. The first workload run on the
-placed netlist replaces this estimate.
+no drop of a parent grid is added to the block's. Neither power nor IR drop has been
+run. The first workload run on the placed netlist replaces this estimate.
 
 Budgets
 -------
@@ -490,23 +582,23 @@ Budgets
 Port budgets
 ~~~~~~~~~~~~
 
-On the east edge the block's check captures at the ``core_clk`` port edge with no
-latency. Data must reach the pin 888.88 - 26.67 - 400 = 462 ps after that edge. A
-tree at the full 350 ps insertion delay, plus 5% OCV, would use 368 ps and leave 94
-ps. A ``DFFHQNx1_ASAP7_75t_R`` driving 5.76 fF takes about 115 ps from clock to
-output at SS in the kit's Liberty, and that path would fail.
+The east-edge output delay of 400 ps is counted from the mean ``core_clk`` arrival
+at the output registers, not from the port edge. A tree at the full 350 ps insertion
+delay, plus 5% OCV, would use 368 ps of the 462 ps (888.88 - 26.67 - 400) that a
+port-edge check leaves, and a ``DFFHQNx1_ASAP7_75t_R`` driving 5.76 fF takes about
+115 ps from clock to output at SS in the kit's Liberty. That path would fail. The
+top balances the PHY's clock to the block's published insertion delay, so the mean
+arrival is where the PHY captures.
 
-* The output registers get a separate clock branch at 300 ps at SS (315 ps with
-  OCV), which leaves 147 ps for clock to output (about 115 ps) and the pin wire. The
-  rest of the tree stays within 300 to 350 ps, inside the 80 ps skew limit.
-* The top balances the PHY's clock to the block's published insertion delay. The
-  real capture edge is later than the block's check assumes. For hold this is the
-  dangerous direction. A project script, the east-edge hold check, captures
-  ``chan*`` with a clock delayed by the balanced latency at each corner, with 0 ns
-  minimum output delay and 8 ps of uncertainty. The output branch may lead the
-  balanced latency by no more than the flop's clock to output at FF (about 55 ps)
-  less 8 ps. The 50 ps lead at SS shrinks at FF, and we expect no hold repair there
-  (estimate).
+* Setup leaves 462 ps after the register's own clock for clock to output (about
+  115 ps) and the pin wire, whatever the insertion delay.
+* Hold is checked against the same mean arrival with 0 ns minimum output delay. An
+  output register that launches earlier than the mean by more than its clock to
+  output at FF (about 55 ps) less 8 ps of uncertainty fails. The port register skew
+  limit keeps every output register close to the mean.
+* A project script, the east-edge hold check, will capture ``chan*`` with a clock
+  delayed by the balanced latency at each corner on the routed design. It is planned
+  and has not been written, because no clock tree has been built.
 
 On the west edge, lane data arrive 1.15 ns after the lane clock, which leaves
 2883.5 - 86.5 - 1150 = 1647 ps plus the lane tree's latency for the input register.
@@ -517,8 +609,8 @@ on the lane inputs, which the setup margin covers. The ring inputs and outputs l
 Clock, cells and supply
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* The core tree must reach 16 macros and about 11,000 flops within 350 ps with 80 ps
-  of skew. Each lane tree must meet the same figures. A project script measures
+* The core tree must reach 16 macros and most of the 22,238 flops of r02 within
+  350 ps with 80 ps of skew. Each lane tree must meet the same figures. A project script measures
   insertion, skew and slew at each clock pin, macros included, at each corner.
 * Lane words arrive at 346.8 MHz at most, and each channel is offered a word in
   30.8% of core cycles. The workload run prints this figure as ``FIGURE
@@ -527,66 +619,82 @@ Clock, cells and supply
 * Static IR drop is at most 3% of each rail, at the workload's power plus the stated
   SRAM powers.
 * The first placement is judged at global placement against about 5% of the period
-  at the slow corner, with scan flops, clock gates, OCV and uncertainty included.
+  (44 ps) at the slow corner, with scan flops, clock gates, OCV and uncertainty
+  included. Run r02 had +79.6 ps.
 
 Verification
 ------------
 
-The self-checking top-level testbench is written from this specification and the
-ports-and-registers note, by someone other than the RTL's author, against a
-reference model that also writes the test cases. None of the runs below has been
-made yet, and all of them are planned.
+The self-checking top-level testbench ``cbr_demap_tb`` is written from this
+specification and the ports-and-registers note, by someone other than the RTL's
+author, against a reference model that also writes the test cases in
+``tests/cases``. It plays the case files into the lanes, acts as the only other node
+on the ring and compares every client bit on each enabled channel. Bring-up reads ID
+in the first ring cycle after reset and then writes CTRL, each channel's
+configuration (LOOP_GAIN 0F, so KP 15 and KI 0), CHAN_EN and LANE_EN.
 
-================  =================================  ===============================================
-Run               Workload                           Checks
-================  =================================  ===============================================
-``workload``      FC-1200 on four independent lanes  GFP delineation, both scramblers, 513-bit
-                  at 2,884 ps, bit offsets 0, 7, 19  expansion and each client bit. Prints ``FIGURE
-                  and 30, six lane frames, JC        accept_pct`` and records the activity for
-                  always 00                          power.
-``stm64_jc``      STM-64 on four lanes at 2,988 and  JC vote with NJO data (01), PJO stuff (11), 10,
-                  2,884 ps, five frames              and one disagreeing copy, with the NJO, PJO and
-                                                     disagreement counters
-``bonded_a``      STM-256, lane order 2, 0, 3, 1,    logical lane from MFAS, frame numbering,
-                  no skew                            reassembly mux
-``bonded_b``      STM-256, order 3, 2, 1, 0, skews   600 ns of skew at 346.8 MHz with no word lost
-                  of 0, 208, 104 and 50 words
-``bonded_c``      STM-256 at 2,988 ps, order 1, 3,   broadcast of the decision from channel 3 and
-                  0, 2, skews of 208, 0, 160 and 30  the 16-byte compactor
-                  words, JC events
-``stress``        FC-1200 on two lanes and STM-64    channel input at close to one word per cycle,
-                  on two, lanes at 1,000 ps          FIFOs in front of narrow and growing stages, no
-                                                     overflow or underflow
-``resets_alone``  each reset alone in mid-traffic,   drain rules, ports during reset, an access in
-                  at its minimum length, in each     the first cycle after each reset ends
-                  cycle of a pointer and handshake
-                  transfer
-``resets_all``    all resets together at their       pointers zeroed, clean restart of all lanes and
-                  minimum lengths from a random      channels
-                  state
-``ring``          register traffic during running    register map and access types, status codes,
-                  traffic and resets                 malformed packets, a packet in the first cycle
-                                                     after ring reset and one across it, a read of a
-                                                     domain in reset, the overhead snapshot across a
-                                                     bank swap
-``framing``       STM-64, lane 0 with five errored   HUNT, PRESYNC and IN_FRAME, OOF and
-                  FAS, lane 1 with a 5-bit slip,     re-acquisition, the lane counters
-                  lane 2 with one errored FAS, lane
-                  3 clean
-``rate_loop``     a client offset from NOMINAL on    9-cycle latency, sign and weight of the step
-                  one channel, long enough to        code, ticks equal to the sum of NOMINAL plus
-                  settle                             eight times the code, saturation, start at half
-                                                     fill
-================  =================================  ===============================================
+A channel's checker takes the first start candidate that matches 128 output bits and
+descrambles FC-1200 output from zero history. Only a reset or loss of frame caused
+by the run itself may move the output to a later candidate. In every cycle the
+testbench also holds the outputs to the port rules. Data keeps its last word between
+valids, the step code stays 0 before reading starts and moves at most once in 256
+cycles, valids never outrun a pacer model (P += NOMINAL + 8 x code), and bonded
+valids and step codes are equal. A run passes only if each enabled channel compared
+its minimum number of words (900 to 3,000). Runs that measure no lane rate play the
+lanes at 1 ns with NOMINAL scaled, because a lane needs a whole frame to lock.
 
-Each run compares every output bit from an allowed start point to the end of the
-run. Besides the testbench, project scripts cover the scan shift simulation through
-all chains, a short four-state simulation in which no control output is unknown
-after reset, the per-bus Gray pointer report, the clock script and the east-edge
-hold check. All of them are planned.
+All eleven runs pass under ``signoff run --only lock,design,bench`` at commit
+2249591, with 19 of 19 bench items and ``bench_accept_pct`` = 30.82.
+
+============  ===============  ==================================================  ======
+Run           Case             What it adds                                        Result
+============  ===============  ==================================================  ======
+workload      workload         real clocks and FC-1200 on all lanes, ``FIGURE      pass
+                               accept_pct`` over 9,000 core cycles, power
+                               activity
+stm64_jc      stm64_jc         334.7 and 346.8 MHz, justification counters from    pass
+                               the lane files
+bonded_a      bonded_a         2 ns lanes in the order 2, 0, 3, 1, logical lane    pass
+                               in LANE_STATUS
+bonded_b      bonded_b         real clocks with 600 ns of skew and lanes at        pass
+                               different phases
+bonded_c      bonded_c         334.7 MHz and equal justification counters on all   pass
+                               channels
+stress        stress           1 ns lanes with no overflow flag and no             pass
+                               elastic-buffer overflow
+resets_alone  stm64_jc         two core and three lane resets at minimum length,   pass
+                               at different points of a pointer transfer, each
+                               with a read right after it, and a ring reset with
+                               a packet in its first cycle
+resets_all    workload         all resets together while every channel delivers    pass
+ring          stm64_jc         register classes, refusals, 02 from a lane or core  pass
+                               in reset, malformed frames, packets around ring
+                               reset, and overhead window reads across frame
+                               starts that return one frame's bytes
+framing       framing          OOF and FAS error counts against a reference        pass
+                               framer, LANE_STATUS out of frame, data before and
+                               after the loss of frame
+rate_loop     workload lane 0  lanes at +100 and -100 ppm with the step code       pass
+                               trend compared
+============  ===============  ==================================================  ======
+
+Known weaknesses:
+
+* The bench takes 98 s in all, above the 40 s guidance for it. The runs have not
+  been shortened yet.
+* ``resets_all`` starts from running traffic, not from a random start state.
+* Mutants were still running at commit 2249591. Coverage and gate-level simulation
+  have not been run.
+
+Besides the testbench, project scripts cover the scan shift simulation through all
+chains, a short four-state simulation in which no control output is unknown after
+reset, the per-bus Gray pointer report, the clock script and the east-edge hold
+check. None of them has a recorded result yet, and the east-edge hold check is not
+written.
 
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. At freeze ``CHANNEL_WIDTH`` and the outline
-are fixed from the first synthesis, and the outline joins the block's limits.
+RTL freeze has not been declared yet. ``CHANNEL_WIDTH`` is chosen as 32, and the
+r02 outline (core 157.79 um x 252.72 um) is the one that we expect to fix. At freeze
+the outline joins the block's limits, and coverage joins the checks.
