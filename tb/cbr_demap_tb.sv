@@ -191,6 +191,7 @@ module cbr_demap_tb;
   // CHANNELS
 
   logic        checker_load;
+  logic        resets_acted;
   logic [3:0]  checker_loaded;
   logic [3:0]  locked;
   logic [3:0]  awaiting_resync;
@@ -211,7 +212,7 @@ module cbr_demap_tb;
       .case_dir           (case_dir),
       .file_channel       (channel_file[channel]),
       .load               (checker_load),
-      .check              (channels_used[channel]),
+      .check              (channels_used[channel] && resets_acted),
       .arm_count          (arm_count[channel]),
       .arm_skip           (arm_skip[channel]),
       .loaded             (checker_loaded[channel]),
@@ -255,6 +256,34 @@ module cbr_demap_tb;
     ring_clk = 1'b0;
     #1.1;
     forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  // RESET START
+
+  // Every flop may start at a random value, so neither the assertions in the
+  // design nor the channel checkers judge anything until the core and ring
+  // resets have reached their flops.
+  initial begin
+    int core_edges;
+    int ring_edges;
+    resets_acted = 1'b0;
+    $assertoff;
+    core_edges = 0;
+    ring_edges = 0;
+    fork
+      while (core_edges < 4) begin
+        @(posedge core_clk);
+        if (!core_rst_n)
+          core_edges++;
+      end
+      while (ring_edges < 2) begin
+        @(posedge ring_clk);
+        if (!ring_rst_n)
+          ring_edges++;
+      end
+    join
+    resets_acted = 1'b1;
+    $asserton;
   end
 
   // MONITORS

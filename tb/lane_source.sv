@@ -273,7 +273,7 @@ module lane_source #(
 
   always @(posedge clk) begin
     if (drive) begin
-      data <= word_at(index);
+      data <= #(0.1) word_at(index);
       if (timed_records < record_count && record_word[timed_records] == index) begin
         record_time[timed_records] <= $realtime;
         timed_records <= timed_records + 1;

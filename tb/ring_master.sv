@@ -26,7 +26,7 @@ module ring_master (
     rst_n = 1'b0;
     data = 8'h00;
     frame = 1'b0;
-    sampled_rst_n = 1'b0;
+    sampled_rst_n = 1'b1;  // nothing is judged before the first clock edge
     packets_sent = 0;
   end
 
@@ -52,21 +52,28 @@ module ring_master (
 
   // DRIVING
 
+  // Inputs change 1 ns after the clock edge, so that no register of the design
+  // sees them change on the edge itself.
+  localparam realtime DRIVE_DELAY = 1.0;
+
   // Each entry is {rst_n, frame, data} for one ring cycle.
   task automatic play(input logic [9:0] script [$]);
     foreach (script[position]) begin
       @(posedge clk);
+      #(DRIVE_DELAY);
       {rst_n, frame, data} <= script[position];
     end
   endtask
 
   task automatic release_reset();
     @(posedge clk);
+    #(DRIVE_DELAY);
     rst_n <= 1'b1;
   endtask
 
   task automatic assert_reset();
     @(posedge clk);
+    #(DRIVE_DELAY);
     rst_n <= 1'b0;
     frame <= 1'b0;
     data <= 8'h00;
@@ -80,10 +87,12 @@ module ring_master (
   task automatic send(input logic [7:0] bytes [5]);
     for (int position = 0; position < 5; position++) begin
       @(posedge clk);
+      #(DRIVE_DELAY);
       data <= bytes[position];
       frame <= 1'b1;
     end
     @(posedge clk);
+    #(DRIVE_DELAY);
     data <= 8'h00;
     frame <= 1'b0;
     packets_sent++;
