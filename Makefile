@@ -39,7 +39,7 @@ FAST_MACRO_LIBS := mkdir -p $(WORK)/lib && for name in $(MACROS); do \
 FLOW_FILES := flow/config.mk flow/stage.py $(SDC)
 
 .PHONY: synth floorplan global-place place cts route final ci-flow check-flow check-floorplan check-placed picture clean \
-	model-check bench early ci
+	model-check bench early ci scan-check clock-report
 
 # SYNTHESIS
 
@@ -63,7 +63,7 @@ floorplan: synth
 
 global-place: floorplan
 	$(STAGE) global-place --stamp $(STAMPS)/global-place \
-		--inputs $(STAMPS)/floorplan $(FLOW_FILES) flow/place_report.tcl flow/global_place_post.tcl \
+		--inputs $(STAMPS)/floorplan $(FLOW_FILES) flow/place_report.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
 		--outputs $(RESULTS)/3_3_place_gp.odb \
 		-- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -76,7 +76,7 @@ place: global-place
 # LATER STAGES
 
 cts: place
-	$(STAGE) cts --stamp $(STAMPS)/cts --inputs $(STAMPS)/place $(FLOW_FILES) \
+	$(STAGE) cts --stamp $(STAMPS)/cts --inputs $(STAMPS)/place $(FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl \
 		--outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 route: cts
@@ -108,6 +108,29 @@ picture: place
 check-placed: place
 	openroad -no_splash -exit -threads 1 -python flow/check_floorplan.py --legal \
 		--floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+
+# CLOCK TREE
+
+# One session a corner, so that no figure mixes the slow and fast views. To report the global route, set CLOCK_STAGE to
+# 5_1_grt and CLOCK_PARASITICS to global_routing.
+CLOCK_STAGE ?= 4_cts
+CLOCK_PARASITICS ?= placement
+
+clock-report: cts
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner \
+			CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+			CLOCK_SDC=$(abspath constraints/cbr_demap_func.sdc) || exit 1; \
+	done
+
+# SCAN
+
+# Shifts through every chain of the placed netlist. Set SCAN_STAGE to check a later database.
+SCAN_STAGE ?= 3_place
+
+scan-check: place
+	$(PYTHON) flow/scan_shift.py --odb $(RESULTS)/$(SCAN_STAGE).odb --chains $(RESULTS)/scan_chains.txt \
+		--work $(WORK)/scan --cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models $(wildcard tests/models/*.v)
 
 # FUNCTION
 

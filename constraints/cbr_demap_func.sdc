@@ -65,20 +65,17 @@ set_output_delay {*}$outside -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
 # SCAN PORTS
 
-# Chains 0 to 3 belong to the lanes, chain 4 to the ring and chains 5 to 12 to the core.
-foreach {chain clock} {0 lane0_clk 1 lane1_clk 2 lane2_clk 3 lane3_clk 4 ring_clk} {
+# Functional mode never shifts, but the chains are stitched, so each scan output follows the last flop of its chain.
+# The scan ports keep the 40% of the period that the tester has in shift mode, on the clock of their own chain.
+foreach {clock chains} {lane0_clk 0 lane1_clk 1 lane2_clk 2 lane3_clk 3 ring_clk 4 core_clk {5 6 7 8 9 10 11 12}} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
-}
-set outside [at_mean_arrival core_clk]
-foreach chain {5 6 7 8 9 10 11 12} {
-  set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 2000 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  foreach chain $chains {
+    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  }
 }
 
 # RESETS

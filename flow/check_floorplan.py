@@ -242,24 +242,105 @@ else:
              and not driven_from_port(inst.findITerm("SE"), scan_enable.getNet())]
     if loose:
         fail(f"{len(loose)} scan flops take SE from elsewhere than scan_en, such as {loose[:3]}")
-def source(iterm, depth=8):
-    net = iterm.getNet()
-    for _ in range(depth):
+
+# CHAINS
+
+# Each chain is traced from its scan input through SI pins, buffers and inverters to its scan output.
+SYNC_FIRST = re.compile(r"u_\w*sync\w*\.stage1")
+CHAIN_CLOCKS = ["lane0_clk", "lane1_clk", "lane2_clk", "lane3_clk", "ring_clk"] + ["core_clk"] * 8
+CORE_SPREAD = 2  # flops between the longest and the shortest core chain
+
+
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def clock_of(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(16):
         if net is None:
             return None
-        driver = next((other for other in net.getITerms() if other.isOutputSignal()), None)
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        driver = driver_of(net)
         if driver is None:
             return None
-        inst = driver.getInst()
-        if not re.match(r"(BUF|HB)", inst.getMaster().getName()):
-            return inst
-        net = inst.findITerm("A").getNet()
+        master = driver.getInst().getMaster().getName()
+        if master.startswith("ICG"):
+            net = driver.getInst().findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|HB)", master):
+            net = driver.getInst().findITerm("A").getNet()
+        else:
+            return None
     return None
 
 
-# Until the chains are stitched every SI pin takes its own flop's output.
-stitched = [inst for inst in flops if inst.findITerm("SI") is not None and source(inst.findITerm("SI")) != inst]
-print(f"scan: {len(flops)} scan flops, {len(stitched)} stitched, {CHAINS} chains planned")
+def next_links(net, inverted=0, depth=0):
+    links = []
+    if net is None or depth > 8:
+        return links
+    for bterm in net.getBTerms():
+        if re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):
+            links.append((bterm.getName(), inverted))
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if master.startswith("SDFH") and pin == "SI":
+            links.append((inst, inverted))
+        elif re.match(r"(BUF|HB|INV)", master) and pin == "A":
+            step = 1 if master.startswith("INV") else 0
+            output = next(other for other in inst.getITerms() if other.isOutputSignal())
+            links.extend(next_links(output.getNet(), inverted + step, depth + 1))
+    return links
+
+
+on_chain = {}
+lengths = {}
+for index in range(CHAINS):
+    port = block.findBTerm(f"scan_in[{index}]")
+    if port is None:
+        continue
+    links = next_links(port.getNet())
+    members = []
+    clocks = set()
+    end = None
+    while True:
+        if len(links) != 1:
+            fail(f"chain {index} forks or breaks after {len(members)} flops ({len(links)} next stages)")
+            break
+        element, inverted = links[0]
+        if isinstance(element, str):
+            end = element
+            break
+        name = element.getName()
+        if name in on_chain:
+            fail(f"flop {name} is on chains {on_chain[name]} and {index}")
+            break
+        on_chain[name] = index
+        members.append(element)
+        clocks.add(clock_of(element))
+        links = next_links(element.findITerm("QN").getNet())
+    lengths[index] = len(members)
+    if end is None:
+        continue
+    if end != f"scan_out[{index}]":
+        fail(f"chain {index} leads from scan_in[{index}] to {end}")
+    if clocks != {CHAIN_CLOCKS[index]}:
+        fail(f"chain {index} is clocked by {sorted(str(clock) for clock in clocks)}, not {CHAIN_CLOCKS[index]} alone")
+    if members and SYNC_FIRST.search(members[-1].getName()):
+        fail(f"chain {index} ends on the synchronizer's first stage {members[-1].getName()}")
+
+missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
+if missing:
+    fail(f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
+core_lengths = [lengths.get(index, 0) for index, clock in enumerate(CHAIN_CLOCKS) if clock == "core_clk"]
+if max(core_lengths) - min(core_lengths) > CORE_SPREAD:
+    fail(f"core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+print(f"scan: {len(flops)} scan flops, {len(on_chain)} on chains of {[lengths.get(index, 0) for index in range(CHAINS)]} flops")
+
 
 # VERDICT
 

@@ -51,6 +51,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 
+# CLOCK TREE
+
+# Timing repair waits for the hook, which reads the constraints again once the tree is built. The constraint file is
+# passed under a name of its own because the flow unsets SDC_FILE by then.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(PROJECT_DIR)/constraints/cbr_demap_func.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 
 export MIN_ROUTING_LAYER = M2

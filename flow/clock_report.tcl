@@ -1,0 +1,147 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# DESIGN AND CONSTRAINTS
+
+# The session loads one corner, so that every figure below belongs to it.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires are estimated on M5, as in the tree step.
+set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  if {![grt::have_routes]} {
+    utl::error FLW 934 "$::env(CLOCK_ODB) holds no global routes."
+  }
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_checks -path_delay max > /dev/null
+
+# SINKS
+
+# Each clock pin's latency is taken midway between its early and late arrival, so the derates cancel.
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2}]
+}
+
+# Each clock pin is traced back through the layout to its clock port, noting any clock gate on the way, because the
+# timer takes no macro for a register. Clock gates themselves are no sinks of the tree.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set gated 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gated]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return {}
+}
+
+proc layout_pin {pin} {
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> name terminal
+  set inst [[ord::get_db_block] findInst [string map {\[ \\[ \] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 932 "$name is not in the layout."
+  }
+  return [$inst findITerm $terminal]
+}
+
+array set srams {}
+set sram_pins [get_pins {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+if {[llength $sram_pins] != 20} {
+  utl::error FLW 933 "Found [llength $sram_pins] SRAM clock pins, expected 20."
+}
+set sram_names {}
+foreach pin $sram_pins {
+  lappend sram_names [get_full_name $pin]
+  lappend srams([lindex [clock_source [layout_pin $pin]] 0]) [latency $pin]
+}
+if {[info exists srams()]} {
+  utl::error FLW 931 "[llength $srams()] SRAM clock pins have no clock."
+}
+
+# LATENCY AND SKEW
+
+proc span {values} {
+  if {![llength $values]} {
+    return "-"
+  }
+  return [format "%.0f-%.0f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set corner $::env(CORNERS)
+set report [open $::env(REPORTS_DIR)/clock_tree_$corner.txt w]
+puts $report [format "%-10s %-6s %6s %8s %8s %8s %10s %10s %10s" clock corner sinks min_ps max_ps skew_ps free_ps gated_ps sram_ps]
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+
+foreach clock [lsort $clocks] {
+  set free {}
+  set gated {}
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    if {[get_full_name $pin] in $sram_names} continue
+    if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[lindex [clock_source [layout_pin $pin]] 1]} {
+      lappend gated [latency $pin]
+    } else {
+      lappend free [latency $pin]
+    }
+  }
+  set sram [expr {[info exists srams($clock)] ? $srams($clock) : {}}]
+  set all [concat $free $gated $sram]
+  if {![llength $all]} continue
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  puts $report [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
+    [expr {$high - $low}] [span $free] [span $gated] [span $sram]]
+}
+
+# SLACK BY CLOCK
+
+puts $report [format "\n%-10s %-6s %-5s %10s %12s %8s" clock corner check wns_ps tns_ps failing]
+foreach clock [lsort $clocks] {
+  foreach {check delay} {setup max hold min} {
+    set file $::env(REPORTS_DIR)/clock_report_${corner}_${clock}_$check.end
+    report_checks -path_delay $delay -path_group $clock -format end -group_path_count 100000 -endpoint_path_count 1 > $file
+    set worst ""
+    set total 0.0
+    set failing 0
+    set lines [open $file]
+    while {[gets $lines line] >= 0} {
+      if {![regexp {^\S+(?:\s+\(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> slack]} continue
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    close $lines
+    puts $report [format "%-10s %-6s %-5s %10s %12.1f %8d" $clock $corner $check $worst $total $failing]
+  }
+}
+close $report
+puts [read [open $::env(REPORTS_DIR)/clock_tree_$corner.txt]]
