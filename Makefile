@@ -141,7 +141,7 @@ model-check:
 	$(PYTHON) -m model.make_cases --check
 
 bench:
-	signoff run signoff/cbr_demap.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/cbr_demap.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 early: global-place
 	signoff run signoff/cbr_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early

@@ -25,9 +25,9 @@ The design is 1.6 times the size estimate because the estimate left out the FC-1
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench, constraints for the func and shift modes, and the flow through detailed placement with its CI checks.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench, constraints for the func and shift modes, the flow through detailed placement with its CI checks, and 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03).
 
-Open: scan chain stitching and the scan shift simulation, clock trees, routing and GDS, the whole sign-off run in both modes at both corners, coverage, mutants, gate-level simulation, power and IR, the Gray pointer and clock reports, and RTL freeze. The bench takes 98 s in total, above the 40 s that gate-level and mutant runs want. Each open sign-off item will be listed in `signoff/pending` once the whole run has been made.
+Open: clock trees within the caps (run r03 measured 376 to 458 ps of core insertion and 81 ps of skew at the slow corner), routing and GDS, the whole sign-off run in both modes at both corners, coverage, mutants, gate-level simulation, power and IR, the Gray pointer and clock reports, and RTL freeze. The bench takes 98 s in total, above the 40 s that gate-level and mutant runs want. The mutant check stops at its baseline: on the RTL as Yosys reads it, from a random start, the workload run sees a step code of 01 on channel 1 before reading has started (listed in `signoff/pending`); the source RTL passes all 11 runs from random starts. Each open sign-off item will be listed in `signoff/pending` once the whole run has been made.
 
 ## Tools
 
@@ -37,7 +37,7 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls the same steps one by one.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls the same steps one by one.
 
 ## Building
 
