@@ -4,7 +4,7 @@
 
 <img src="runs/r02_placed.png" alt="placed layout, run r02" width="240">
 
-The design is **not signed off**. It has been placed (run r02), not yet routed.
+The design is **not signed off**. It has been placed (run r02) and taken through a first clock tree and global route (run r03), not yet detail-routed.
 
 ## Targets and results
 
@@ -12,8 +12,9 @@ The design is **not signed off**. It has been placed (run r02), not yet routed.
 |---|---|---|---|
 | core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +75.1 ps at detailed placement (slow corner, ideal clock) | r02, 49fd5c9 |
 | lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.5 ns at detailed placement | r02, 49fd5c9 |
-| hold, both corners | clean | not run (no clock tree yet) | |
-| core and lane insertion delay, skew | at most 350 ps, 80 ps | not run | |
+| hold, both corners | clean | core +23.5 ps slow, +12.2 ps fast after the clock tree (placement parasitics) | r03, fcb462a |
+| core insertion delay, skew | at most 350 ps, 80 ps | 376 to 458 ps, 81 ps at the slow corner (missed) | r03, fcb462a |
+| lane insertion delay, skew | at most 350 ps, 80 ps | 141 to 169 ps, 13 to 20 ps at the slow corner | r03, fcb462a |
 | Gray pointer buses | 500 ps, 200 ps spread | bounded by constraint; own report not written yet | |
 | SLVT share | at most 25% of cells | 13.3% at synthesis | r01, ed0abe0 |
 | static IR drop | at most 3% per rail | not run | |
