@@ -32,6 +32,15 @@ model = ["tests/models/fakeram_256x64.v"]
 
 # SCAN
 
+# Functional mode never shifts, but the stitched chains make the scan ports real paths. Their budget is
+# 40% of the period of the chain's own clock (lane 1.153 ns, core 0.356 ns, ring 2.0 ns), as in shift mode;
+# the core figure is the tightest and binds all of them here.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+output_ns = [0.0, 0.3556]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
