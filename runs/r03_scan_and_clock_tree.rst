@@ -118,3 +118,6 @@ Open points
 - The grouped chains have not been through global routing.
 - The core tree needs fewer levels and the clock gates balanced with the flops before the
   insertion and skew caps can be met.
+
+The layout picture after the clock tree, with the chains grouped by clock gate, is
+``r03_cts.png`` (clock buffers in orange).
