@@ -120,4 +120,4 @@ Open points
   insertion and skew caps can be met.
 
 The layout picture after the clock tree, with the chains grouped by clock gate, is
-``r03_cts.png`` (clock buffers in orange).
+``r03_cts.png``.
