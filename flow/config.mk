@@ -70,3 +70,10 @@ export MAX_ROUTING_LAYER = M7
 # REPORTS
 
 export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+
+# The register file views have no layout of their own, so the GDS merge accepts every fake macro as an empty cell.
+export GDS_ALLOW_EMPTY = fake.*
+# The platform gives M8 and M9 no resistance, which stops the final drop analysis; the hook sets them.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_pre.tcl
