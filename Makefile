@@ -85,7 +85,7 @@ route: cts
 
 final: route
 	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/route $(FLOW_FILES) \
-		--outputs $(RESULTS)/6_final.odb -- $(ORFS) do-finish
+		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(ORFS) do-finish do-gds
 
 # CHECKS
 

@@ -1,10 +1,14 @@
 include = "signoff/cbr_demap.limits.toml"
 design = "design.json"
 
+# A run of another build folder is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/cbr_demap/results/1_synth.v"
-odb = "build/cbr_demap/results/6_final.odb"
-gds = "build/cbr_demap/results/6_final.gds"
+synth = "$build/cbr_demap/results/1_synth.v"
+odb = "$build/cbr_demap/results/6_final.odb"
+gds = "$build/cbr_demap/results/6_final.gds"
 
 # MODES
 
