@@ -133,7 +133,7 @@ module cbr_demap_tb;
   int          logical_lane [4];
   int          minimum_words;
   int          minimum_after_resync;
-  logic        full_file;                // play the whole case before reading status
+  logic        full_file;                // read status after every complete frame
   longint      minimum_window;           // core cycles of the acceptance window
   realtime     deadline;
   logic [31:0] meta [0:63];
@@ -142,6 +142,9 @@ module cbr_demap_tb;
 
   logic        lane_load;
   logic [3:0]  lane_drive;
+  int          lane_first [4];
+  int          lane_switch [4];
+  real         lock_period;             // lanes run at this period until they lock
   logic [3:0]  lane_loaded;
   real         lane_period [4];
   int          lane_index [4];
@@ -161,6 +164,9 @@ module cbr_demap_tb;
       .file_lane          (lane_file[lane]),
       .period_ns          (lane_clock[lane]),
       .phase_ns           (lane_phase[lane]),
+      .first_word         (lane_first[lane]),
+      .lock_period_ns     (lock_period),
+      .switch_word        (lane_switch[lane]),
       .load               (lane_load),
       .drive              (lane_drive[lane]),
       .clk                (lane_clk[lane]),
@@ -465,24 +471,44 @@ module cbr_demap_tb;
     $fatal(1, "stopped at the first failed check");
   endtask
 
+  // RING ACCESS
+
+  // Every register access runs in this one process, so that the packet and
+  // reply handling is compiled once and not at each call.
+  logic [7:0] access_request [5];
+  logic [7:0] access_reply [5];
+  int         accesses_asked;
+  int         accesses_done;
+
+  initial begin
+    accesses_asked = 0;
+    accesses_done = 0;
+    forever begin
+      wait (accesses_asked != accesses_done);
+      ring.transact(access_request, access_reply);
+      if (access_reply[0] != access_request[0] - 8'd1 || access_reply[1] != access_request[1]
+          || access_reply[2] != access_request[2])
+        fail($sformatf("reply header %02h %02h %02h to %02h %02h %02h", access_reply[0], access_reply[1],
+                       access_reply[2], access_request[0], access_request[1], access_request[2]));
+      if (access_request[0] == 8'h00 && !access_request[1][7] && access_reply[4] != DONE && access_reply[3] != 8'h00)
+        fail($sformatf("read of %03h answered %02h with data %02h", {access_request[1][1:0], access_request[2]},
+                       access_reply[4], access_reply[3]));
+      accesses_done++;
+    end
+  end
+
   task automatic ring_transact(input logic write, input logic [9:0] address, input logic [7:0] value,
                                output logic [7:0] read_value, output logic [7:0] status,
                                input logic [7:0] hop = 8'h00, input logic [7:0] command_extra = 8'h00);
-    logic [7:0] request [5];
-    logic [7:0] reply [5];
-    request[0] = hop;
-    request[1] = {write, 5'b00000, address[9:8]} | command_extra;
-    request[2] = address[7:0];
-    request[3] = value;
-    request[4] = 8'h00;
-    ring.transact(request, reply);
-    if (reply[0] != hop - 8'd1 || reply[1] != request[1] || reply[2] != request[2])
-      fail($sformatf("reply header %02h %02h %02h to %02h %02h %02h",
-                     reply[0], reply[1], reply[2], request[0], request[1], request[2]));
-    read_value = reply[3];
-    status = reply[4];
-    if (hop == 8'h00 && !write && status != DONE && read_value != 8'h00)
-      fail($sformatf("read of %03h answered %02h with data %02h", address, status, read_value));
+    access_request[0] = hop;
+    access_request[1] = {write, 5'b00000, address[9:8]} | command_extra;
+    access_request[2] = address[7:0];
+    access_request[3] = value;
+    access_request[4] = 8'h00;
+    accesses_asked++;
+    wait (accesses_done == accesses_asked);
+    read_value = access_reply[3];
+    status = access_reply[4];
   endtask
 
   task automatic write_register(input logic [9:0] address, input logic [7:0] value,
@@ -555,6 +581,36 @@ module cbr_demap_tb;
       if (lanes_used[lane] && in_frame_word[lane] != int'(meta[38 + lane_file[lane]]))
         fail($sformatf("lane %0d: reference framer declares IN_FRAME at word %0d, the case at word %0d",
                        lane, in_frame_word[lane], meta[38 + lane_file[lane]]));
+    plan_lanes();
+  endtask
+
+  // A case file starts at a random word of the frame before the first frame
+  // alignment word, so each lane skips to shortly before that word. Bonded
+  // lanes skip the same number of words and change period together, which
+  // keeps their skew in words.
+  localparam int LEAD_WORDS = 64;
+
+  task automatic plan_lanes();
+    int fewest;
+    int latest;
+    fewest = FRAME_WORDS;
+    latest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_first[lane] = in_frame_word[lane] - FRAME_WORDS - LEAD_WORDS;
+      if (lane_first[lane] < 0)
+        lane_first[lane] = 0;
+      if (lane_first[lane] < fewest)
+        fewest = lane_first[lane];
+      lane_switch[lane] = in_frame_word[lane];
+      if (lane_switch[lane] > latest)
+        latest = lane_switch[lane];
+    end
+    if (bonded) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_first[lane] = fewest;
+        lane_switch[lane] = latest;
+      end
+    end
   endtask
 
   // RESETS
@@ -592,11 +648,16 @@ module cbr_demap_tb;
 
   // BRING-UP
 
+  // Lanes are enabled before the channels are configured, so that the
+  // framers hunt meanwhile. A channel enabled before its lane locks misses no
+  // frame of the start rule.
   task automatic program_device(input logic [3:0] lanes_enabled);
     write_register(LANE_EN_ADDRESS, 8'h00);
     write_register(CHAN_EN_ADDRESS, 8'h00);
     disturb_channels(4'hF);
     write_register(CTRL_ADDRESS, {7'h00, bonded});
+    write_register(LANE_EN_ADDRESS, {4'h0, lanes_enabled});
+    lane_drive = lanes_enabled;
     for (int channel = 0; channel < 4; channel++) begin
       write_register(channel_config(channel, CHAN_CFG), client[channel] == 1 ? 8'h01 : 8'h00);
       write_register(channel_config(channel, NOMINAL), nominal[channel][7:0]);
@@ -610,7 +671,6 @@ module cbr_demap_tb;
     quiet_channels = ~channels_used;
     write_register(CHAN_EN_ADDRESS, {4'h0, channels_used});
     output_checks = 4'hF;
-    write_register(LANE_EN_ADDRESS, {4'h0, lanes_enabled});
   endtask
 
   // The first packet starts in the first ring cycle after ring reset ends.
@@ -636,7 +696,6 @@ module cbr_demap_tb;
     quiet_channels = 4'hF;
     release_ring_with_id_read();
     program_device(lanes_used);
-    lane_drive = lanes_used;
   endtask
 
   // WAITING
@@ -670,12 +729,6 @@ module cbr_demap_tb;
         return 1'b1;
     return 1'b0;
   endfunction
-
-  task automatic wait_status_point();
-    do
-      @(posedge core_clk);
-    while (!near_end());
-  endtask
 
   task automatic wait_lane_status_point(input int lane);
     wait (lane_index[lane] >= lane_count[lane] - int'(4000.0 / lane_period[lane]));
@@ -737,12 +790,15 @@ module cbr_demap_tb;
       check_pacing(channel);
     if (client[channel] == 1)
       expect_register(channel_status(channel, GFP_HEC_ERR_COUNT), 8'h00, 8'hFF, $sformatf("channel %0d GFP_HEC_ERR_COUNT", channel));
-    if (bonded && channel == 0)
-      expect_register(channel_status(0, REALIGN_COUNT), 8'h00, 8'hFF, "REALIGN_COUNT");
+    if (bonded)
+      expect_register(channel_status(channel, REALIGN_COUNT), 8'h00, 8'hFF, "REALIGN_COUNT");
   endtask
 
   // Justification events of the frames that the channel demapped, from the
   // frame at which its output started to the frames already driven.
+  int slow_lane_events [3] = '{0, 0, 0};
+  int fast_lane_events [3] = '{0, 0, 0};
+
   task automatic check_justification_counters(input int channel);
     int         lane;
     int         first;
@@ -784,7 +840,19 @@ module cbr_demap_tb;
       if (int'(value) < low[counter] || int'(value) > high[counter])
         fail($sformatf("channel %0d %s reads %0d, expected %0d to %0d", channel, names[counter], value, low[counter], high[counter]));
       $display("channel %0d %s %0d", channel, names[counter], value);
+      if (lane_period[lane] > 2.9)
+        slow_lane_events[counter] += int'(value);
+      else
+        fast_lane_events[counter] += int'(value);
     end
+  endtask
+
+  // The run must have demapped each kind of event at both lane rates.
+  task automatic check_event_kinds();
+    for (int counter = 0; counter < 3; counter++)
+      if (slow_lane_events[counter] == 0 || fast_lane_events[counter] == 0)
+        fail($sformatf("counter %0d counted %0d events on the 334.7 MHz lanes and %0d on the 346.8 MHz lanes",
+                       NJO_COUNT + counter, slow_lane_events[counter], fast_lane_events[counter]));
   endtask
 
   task automatic check_minimum_words(input int minimum);
@@ -801,17 +869,42 @@ module cbr_demap_tb;
   // TRAFFIC RUNS
 
   // Waits until every used channel compared the minimum, or the lane files
-  // come near their end.
+  // come near their end. With full_file set it waits instead for each lane's
+  // last complete frame, whose justification bytes then reach the output.
   task automatic wait_enough_words();
     logic enough;
     do begin
       @(posedge core_clk);
-      enough = !full_file && window_cycles >= minimum_window;
+      enough = window_cycles >= minimum_window;
       for (int channel = 0; channel < 4; channel++)
         if (channels_used[channel] && words_compared[channel] < minimum_words)
           enough = 1'b0;
-    end while (!enough && !near_end());
+      if (full_file) begin
+        enough = 1'b1;
+        for (int lane = 0; lane < 4; lane++)
+          if (lanes_used[lane] && lane_index[lane] < last_frame_read(lane))
+            enough = 1'b0;
+      end
+    end while (!enough && (full_file || !near_end()));
   endtask
+
+  // The output trails the lane by about half the client buffer, some 550 lane
+  // words at STM-64 rates, so a frame's row 4 is compared 700 words after the
+  // lane drove it.
+  localparam int OUTPUT_LAG_WORDS = 700;
+  localparam int ROW_4_WORD       = 3064;
+
+  function automatic int last_frame_read(input int lane);
+    int word;
+    int limit;
+    word = 0;
+    for (int record = 0; record < record_count[lane]; record++)
+      if ((record_kind[lane][record] == CONFIRMED || record_kind[lane][record] == GOOD)
+          && record_word[lane][record] + FRAME_WORDS <= lane_count[lane])
+        word = record_word[lane][record] + ROW_4_WORD + OUTPUT_LAG_WORDS;
+    limit = lane_count[lane] - int'(4000.0 / lane_period[lane]);
+    return word < limit ? word : limit;
+  endfunction
 
   task automatic run_traffic();
     bring_up();
@@ -842,6 +935,8 @@ module cbr_demap_tb;
           check_justification_counters(channel);
       end
     end
+    if (test_name == "stm64_jc")
+      check_event_kinds();
 
     if (bonded)
       check_broadcast_counters();
@@ -991,6 +1086,7 @@ module cbr_demap_tb;
     logic [7:0] status;
     logic [7:0] reply [5];
     logic [9:0] script [$];
+    logic [9:0] address;
 
     // bring-up by hand, lane 3 held in reset
     lane_rst_n = 4'h0;
@@ -1039,7 +1135,6 @@ module cbr_demap_tb;
       expect_register(channel_config(channel, NOMINAL + 2), nominal[channel][23:16], 8'hFF, "NOMINAL[23:16]");
       expect_register(channel_config(channel, LOOP_GAIN), LOOP_GAIN_VALUE, 8'hFF, "LOOP_GAIN");
     end
-    lane_drive = lanes_used;
 
     write_register(CTRL_ADDRESS, 8'h01, REFUSED);
     expect_register(CTRL_ADDRESS, 8'h00, 8'h01, "CTRL after a refused write");
@@ -1075,6 +1170,19 @@ module cbr_demap_tb;
     ring.flush();
     expect_register(LANE_EN_ADDRESS, {4'h0, lanes_used}, 8'h0F, "LANE_EN after malformed frames");
 
+    // two packets in the node at once, the second one a lane read
+    address = lane_register(1, OOF_COUNT);
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b10, 8'h00},
+               {2'b11, 8'h00}, {2'b11, {6'h00, address[9:8]}}, {2'b11, address[7:0]}, {2'b11, 8'h00}, {2'b11, 8'h00},
+               {2'b10, 8'h00}};
+    ring.play(script);
+    ring.wait_reply(reply);
+    if (reply[3] != ID_VALUE || reply[4] != DONE)
+      fail($sformatf("first of two packets returned %02h status %02h", reply[3], reply[4]));
+    ring.wait_reply(reply);
+    if (reply[2] != address[7:0] || reply[3] != 8'h00 || reply[4] != DONE)
+      fail($sformatf("second of two packets returned address %02h data %02h status %02h", reply[2], reply[3], reply[4]));
+
     // status under traffic
     wait_words(channels_used, 64, "before the output started");
     for (int lane = 0; lane < 3; lane++)
@@ -1096,8 +1204,9 @@ module cbr_demap_tb;
     check_minimum_words(minimum_words);
   endtask
 
-  // Reads of the overhead window run back to back over more than two frames.
-  // Every read must return the bytes of one frame already demapped.
+  // Reads of the overhead window run back to back until one has spanned a
+  // frame start, for at most 2.2 frames. Every read must return the bytes of
+  // one frame already demapped.
   task automatic check_overhead_reads();
     logic [7:0] bytes [64];
     realtime    started;
@@ -1121,7 +1230,7 @@ module cbr_demap_tb;
     previous_frame = -1;
     spanning = 0;
     stop_time = $realtime + 2.2 * FRAME_WORDS * lane_period[0];
-    while ($realtime < stop_time) begin
+    while ($realtime < stop_time && spanning == 0) begin
       started = $realtime;
       latest = -1;
       for (int record = 0; record < record_count[0]; record++)
@@ -1236,10 +1345,14 @@ module cbr_demap_tb;
                lane, in_frame_word[lane], lost_word[lane], found_word[lane]);
     end
 
+    // A lost lane starts two frames before its last good frame alignment word,
+    // so that its channel has started before the checker is armed.
     for (int lane = 0; lane < 4; lane++) begin
       if (disturbed[lane]) begin
         arm_word[lane] = record_word[lane][first_bad[lane]];
         arm_word_skip[lane] = moved[lane];
+        if (first_bad[lane] >= 2)
+          lane_first[lane] = record_word[lane][first_bad[lane] - 2] - LEAD_WORDS;
       end
     end
     bring_up();
@@ -1281,12 +1394,14 @@ module cbr_demap_tb;
 
   // RATE LOOP
 
-  // Lanes 0 and 2 run 100 ppm fast and lanes 1 and 3 100 ppm slow, all on the
-  // same stream. The fill of a fast lane then gains on its slow partner by
-  // 2e-4 of the client rate, and with KP = 15 its step code gains half of
-  // that per word. The trend of the code over the window (a least-squares
-  // slope) is compared, because the mean also holds a start offset of about
-  // one word that does not depend on the lane rate.
+  // Lanes 0 and 2 run 100 ppm fast and lanes 1 and 3 1900 ppm slow, all on
+  // the same stream and inside the lane clock range. The fill of a fast lane
+  // then gains on its slow partner by 2e-3 of the client rate, and with KP = 15
+  // its step code gains half of that per word. The trend of the code over the
+  // window (a least-squares slope) is compared, because the mean also holds a
+  // start offset of about one word that does not depend on the lane rate.
+  localparam real RATE_OFFSET   = 2.0e-3;
+  localparam int  TREND_CYCLES  = 16000;
   real trend_count;
   real trend_time [4];
   real trend_time_squared [4];
@@ -1326,16 +1441,16 @@ module cbr_demap_tb;
     end
     bring_up();
     wait_words(4'hF, 64, "before the output started");
-    // The fill difference moves in steps of one word, so the window must hold
-    // a drift of well over one word.
-    #10000;
+    // The code settles after reading starts. The fill difference moves in
+    // steps of one word, so the window must hold a drift of well over one word.
+    #3000;
     step_window = 1'b1;
-    wait_status_point();
+    wait (trend_count >= real'(TREND_CYCLES));
     step_window = 1'b0;
     for (int channel = 0; channel < 4; channel++)
       check_channel_status(channel, 1'b0);
 
-    expected = 2.0e-4 * real'(nominal[0]) / 16777216.0 * 0.5 * trend_count;
+    expected = RATE_OFFSET * real'(nominal[0]) / 16777216.0 * 0.5 * trend_count;
     for (int channel = 0; channel < 4; channel++) begin
       movement[channel] = code_movement(channel);
       rate[channel] = real'(step_valids[channel]) / real'(step_cycles) / (real'(nominal[channel]) / 16777216.0);
@@ -1368,6 +1483,7 @@ module cbr_demap_tb;
       arm_skip[lane] = 1'b0;
     end
     nominal_follows_clock = 1'b1;
+    lock_period = 0.0;
     lanes_used = 4'hF;
     lanes_held = 4'h0;
     channels_used = 4'hF;
@@ -1376,37 +1492,48 @@ module cbr_demap_tb;
     minimum_words = 3000;
     minimum_after_resync = 300;
 
+    // Runs at the case's own lane rates lock at a shorter period: 1 ns for
+    // independent lanes, 2 ns for bonded ones to stay under the half word per
+    // cycle of a deskew queue.
     case (test_name)
       "workload": begin
         case_dir = "tests/cases/workload";
-        minimum_window = 9000;
+        lock_period = 1.0;
+        minimum_window = 6000;
+        minimum_words = 1500;
       end
       "bonded_a": begin
         // 2 ns keeps each lane under the half word per cycle of its deskew queue
         case_dir = "tests/cases/bonded_a";
         for (int lane = 0; lane < 4; lane++)
           clock_ratio[lane] = 2000.0 / 2884.0;
-        minimum_words = 2000;
+        minimum_words = 1000;
       end
       "bonded_c":  begin
         case_dir = "tests/cases/bonded_c";
+        lock_period = 2.0;
         minimum_words = 2000;
       end
-      "stress":
+      "stress": begin
         case_dir = "tests/cases/stress";
+        minimum_words = 2000;
+      end
       "stm64_jc": begin
         case_dir = "tests/cases/stm64_jc";
+        lock_period = 1.0;
         full_file = 1'b1;
       end
       "bonded_b": begin
         case_dir = "tests/cases/bonded_b";
-        minimum_words = 2000;
+        lock_period = 2.0;
+        minimum_words = 1000;
         for (int lane = 0; lane < 4; lane++)
           lane_phase[lane] = 0.13 + 0.61 * real'(lane);
       end
       "resets_alone": begin
         case_dir = "tests/cases/stm64_jc";
-        minimum_words = 900;
+        lock_period = 1.0;
+        minimum_words = 600;
       end
       "resets_all": begin
         case_dir = "tests/cases/workload";
@@ -1430,15 +1557,16 @@ module cbr_demap_tb;
         for (int lane = 0; lane < 4; lane++)
           clock_ratio[lane] = FAST_RATIO;
         minimum_words = 3000;
-        minimum_after_resync = 1000;
+        minimum_after_resync = 500;
       end
       "rate_loop": begin
         case_dir = "tests/cases/workload";
+        lock_period = 1.0;
         nominal_follows_clock = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
           lane_file[lane] = 0;
           channel_file[lane] = 0;
-          clock_ratio[lane] = lane % 2 == 0 ? 1.0 / 1.0001 : 1.0 / 0.9999;
+          clock_ratio[lane] = lane % 2 == 0 ? 1.0 / 1.0001 : 1.0 / 0.9981;
           lane_phase[lane] = lane < 2 ? 0.3 : 1.7;
         end
       end

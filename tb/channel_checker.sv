@@ -304,7 +304,10 @@ module channel_checker #(
     loaded = 1'b1;
   end
 
+  // A mismatch can follow a resynchronisation within one word, so the two
+  // steps alternate until neither moves on.
   always @(posedge clk) begin
+    logic progress;
     if (arm_count != arms_seen) begin
       arms_seen = arm_count;
       armed = 1'b1;
@@ -321,14 +324,18 @@ module channel_checker #(
         state = SEEK;
       if (state == SEEK)
         seek();
-      if (state == RESYNC)
-        resync();
-      if (state == TRACK)
-        track();
-      if (state == RESYNC)
-        resync();
-      if (state == TRACK)
-        track();
+      progress = 1'b1;
+      while (progress) begin
+        progress = 1'b0;
+        if (state == RESYNC) begin
+          resync();
+          progress = state == TRACK;
+        end
+        if (state == TRACK) begin
+          track();
+          progress = state == RESYNC;
+        end
+      end
     end
   end
 

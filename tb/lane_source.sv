@@ -7,6 +7,9 @@ module lane_source #(
   input  int          file_lane,          // laneN.hex that this lane plays
   input  real         period_ns,          // 0 plays the case's own period
   input  real         phase_ns,
+  input  int          first_word,         // first word of the file to drive
+  input  real         lock_period_ns,     // period until switch_word, 0 for none
+  input  int          switch_word,
   input  logic        load,
   input  logic        drive,
   output logic        clk,
@@ -257,7 +260,8 @@ module lane_source #(
   end
 
   // Edges are placed on an exact real-time grid, so periods finer than the
-  // 1 ps resolution (a 100 ppm offset) hold on average.
+  // 1 ps resolution (a 100 ppm offset) hold on average. A lane may run at a
+  // shorter period until it reaches switch_word, because lock takes a frame.
   initial begin
     realtime next_edge;
     wait (loaded);
@@ -265,20 +269,32 @@ module lane_source #(
     forever begin
       #(next_edge - $realtime);
       clk = ~clk;
-      next_edge = next_edge + applied_period_ns / 2.0;
+      if (lock_period_ns > 0.0 && index < switch_word)
+        next_edge = next_edge + lock_period_ns / 2.0;
+      else
+        next_edge = next_edge + applied_period_ns / 2.0;
     end
   end
 
-  int timed_records = 0;
+  int   timed_records = 0;
+  logic driving = 1'b0;
 
   always @(posedge clk) begin
+    int position;
     if (drive) begin
-      data <= #(0.1) word_at(index);
-      if (timed_records < record_count && record_word[timed_records] == index) begin
-        record_time[timed_records] <= $realtime;
-        timed_records <= timed_records + 1;
+      position = driving ? index : first_word;
+      if (!driving)
+        while (timed_records < record_count && record_word[timed_records] < position)
+          timed_records++;
+      driving = 1'b1;
+      // The word changes on the edge itself, which saves a time step per word.
+      // The design's input register still takes the word before it.
+      data <= word_at(position);
+      if (timed_records < record_count && record_word[timed_records] == position) begin
+        record_time[timed_records] = $realtime;
+        timed_records++;
       end
-      index <= index + 1;
+      index <= position + 1;
     end
   end
 
