@@ -340,9 +340,30 @@ module cbr_demap #(
     .out_data  (packed_data)
   );
 
+  // Icarus takes no element of a packed array as an output connection, so each output has its own net, assigned
+  // ahead of the instance (Icarus rejects the assignments after it).
   for (genvar n = 0; n < 4; n++) begin : g_chan
     logic                     demap_valid;
     logic [CHANNEL_WIDTH-1:0] demap_data;
+    logic                     client_tick;
+    logic [7:0]               client_code;
+    logic [31:0]              client_data;
+    logic                     client_valid;
+    logic [7:0]               client_step;
+    logic [10:0]              client_fill;
+    logic                     client_underflow;
+    logic                     client_overflow;
+    logic                     client_started;
+
+    assign pace_tick[n] = client_tick;
+    assign pace_code[n] = client_code;
+    assign out_data[n] = client_data;
+    assign out_valid[n] = client_valid;
+    assign pi_step[n] = client_step;
+    assign fill[n] = client_fill;
+    assign underflow[n] = client_underflow;
+    assign overflow[n] = client_overflow;
+    assign started[n] = client_started;
 
     chan_demap #(
       .CHANNEL_WIDTH (CHANNEL_WIDTH),
@@ -398,15 +419,15 @@ module cbr_demap #(
       .use_tick_in (core_bonded && n != 0),
       .code_in     (pace_code[0]),
       .use_code_in (core_bonded && n != 0),
-      .tick_out    (pace_tick[n]),
-      .code_out    (pace_code[n]),
-      .out_data    (out_data[n]),
-      .out_valid   (out_valid[n]),
-      .pi_step     (pi_step[n]),
-      .fill        (fill[n]),
-      .underflow   (underflow[n]),
-      .overflow    (overflow[n]),
-      .started     (started[n])
+      .tick_out    (client_tick),
+      .code_out    (client_code),
+      .out_data    (client_data),
+      .out_valid   (client_valid),
+      .pi_step     (client_step),
+      .fill        (client_fill),
+      .underflow   (client_underflow),
+      .overflow    (client_overflow),
+      .started     (client_started)
     );
   end
 

@@ -58,11 +58,16 @@ module core_status (
     channel_q <= {channel_q[1:0], channel};
   end
 
+  // Icarus indexes no packed array by a variable inside a part-select, so the fill count is taken out first.
+  logic [10:0] channel_fill;
+
+  assign channel_fill = fill[channel];
+
   // Status bits that live in the client buffer and the deskew are merged here.
   always_ff @(posedge clk) begin
     case (addr[2:0])
       3'd0: local_q <= {2'b00, started[channel], aligned, overflow[channel], underflow[channel], 2'b00};
-      3'd4: local_q <= fill[channel][10] ? 8'hFF : fill[channel][9:2];
+      3'd4: local_q <= channel_fill[10] ? 8'hFF : channel_fill[9:2];
       3'd5: local_q <= pi_step[channel];
       3'd7: local_q <= channel == 2'd0 ? realign_count : 8'h00;
       default: local_q <= 8'h00;

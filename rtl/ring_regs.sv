@@ -111,14 +111,19 @@ module ring_regs (
       if (hit_chan_enable) begin
         chan_enable <= reg_wdata[3:0];
       end
-      if (hit_chan_config && config_open) begin
-        case (reg_addr[2:0])
-          3'd0: chan_client[2*channel +: 2] <= reg_wdata[1:0];
-          3'd1: nominal[24*channel +: 8] <= reg_wdata;
-          3'd2: nominal[24*channel + 8 +: 8] <= reg_wdata;
-          3'd3: nominal[24*channel + 16 +: 8] <= reg_wdata;
-          default: loop_gain[8*channel +: 8] <= reg_wdata;
-        endcase
+      // Each field is written through a constant select. Yosys writes a variable
+      // select on the left-hand side out as a part-select with a negative base,
+      // which Verilator reads as 0, so a write above bit 0 would store 0 there.
+      for (int n = 0; n < 4; n++) begin
+        if (hit_chan_config && config_open && channel == 2'(n)) begin
+          case (reg_addr[2:0])
+            3'd0: chan_client[2*n +: 2] <= reg_wdata[1:0];
+            3'd1: nominal[24*n +: 8] <= reg_wdata;
+            3'd2: nominal[24*n + 8 +: 8] <= reg_wdata;
+            3'd3: nominal[24*n + 16 +: 8] <= reg_wdata;
+            default: loop_gain[8*n +: 8] <= reg_wdata;
+          endcase
+        end
       end
     end
   end
