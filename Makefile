@@ -38,7 +38,7 @@ FAST_MACRO_LIBS := mkdir -p $(WORK)/lib && for name in $(MACROS); do \
 	sed "1s/^library(\(.*\))/library(\1_fast)/" $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$name.lib > $(WORK)/lib/$${name}_fast.lib || exit 1; done
 FLOW_FILES := flow/config.mk flow/stage.py $(SDC)
 
-.PHONY: synth floorplan global-place place cts route final ci-flow check-flow check-floorplan check-placed picture clean \
+.PHONY: synth floorplan global-place place cts route eco final ci-flow check-flow check-floorplan check-placed picture clean \
 	model-check bench early ci scan-check clock-report
 
 # SYNTHESIS
@@ -81,10 +81,16 @@ cts: place
 
 route: cts
 	$(STAGE) route --stamp $(STAMPS)/route --inputs $(STAMPS)/cts $(FLOW_FILES) \
-		--outputs $(RESULTS)/5_route.odb -- $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		--outputs $(RESULTS)/5_3_fillcell.odb -- $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-final: route
-	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/route $(FLOW_FILES) \
+# The last setup and hold misses are repaired on the routed database, with extracted parasitics.
+eco: route
+	$(STAGE) eco --stamp $(STAMPS)/eco --inputs $(STAMPS)/route $(FLOW_FILES) flow/eco.tcl \
+		--outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+		-- $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
+	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/eco $(FLOW_FILES) flow/final_report_pre.tcl \
 		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(ORFS) do-finish do-gds
 
 # CHECKS
@@ -141,7 +147,23 @@ model-check:
 	$(PYTHON) -m model.make_cases --check
 
 bench:
-	signoff run signoff/cbr_demap.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
+
+.PHONY: coverage four-state
+
+SEQ_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+coverage:
+	signoff run signoff/cbr_demap.toml --only lock,design,coverage --out $(SIGNOFF_OUT)/coverage
+
+# Icarus keeps four states, so a register that reset leaves unknown shows at a port.
+FOUR_STATE := $(abspath $(BUILD))/four_state
+
+four-state:
+	mkdir -p $(FOUR_STATE)
+	iverilog -g2012 -o $(FOUR_STATE)/sim.vvp -s four_state_tb tb/four_state_tb.sv $(RTL) $(wildcard tests/models/*.v) $(SEQ_CELLS)
+	vvp -n $(FOUR_STATE)/sim.vvp > $(FOUR_STATE)/sim.log 2>&1; status=$$?; cat $(FOUR_STATE)/sim.log; \
+		test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE)/sim.log
 
 early: global-place
 	signoff run signoff/cbr_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
@@ -151,3 +173,38 @@ ci: model-check bench ci-flow early
 
 clean:
 	rm -rf $(WORK)
+
+# SIGN-OFF REPORTS
+
+# Each report reads the final database, with parasitics extracted from its routes. For a trial on an earlier
+# database, set REPORT_STAGE (4_cts is read with placement parasitics, 5_1_grt with its global routes).
+REPORT_STAGE ?= 6_final
+REPORT_PARASITICS ?= $(if $(filter 5_2_route 5_3_fillcell 5_route 6_final,$(REPORT_STAGE)),extracted,$(if $(filter 5_1_grt,$(REPORT_STAGE)),global_routing,placement))
+REPORT_BUILT_BY := $(if $(filter 6_%,$(REPORT_STAGE)),final,$(if $(filter 5_route,$(REPORT_STAGE)),eco,$(if $(filter 5_%,$(REPORT_STAGE)),route,$(if $(filter 4_%,$(REPORT_STAGE)),cts,place))))
+
+.PHONY: gray-report slvt-share utilization
+
+# One session a corner, as for the clock report. Both corners run before the verdict.
+gray-report: $(REPORT_BUILT_BY)
+	status=0; for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/gray_report.tcl) RUN_LOG_NAME_STEM=gray_report_$$corner CORNERS=$$corner \
+			GRAY_ODB=$(RESULTS)/$(REPORT_STAGE).odb GRAY_PARASITICS=$(REPORT_PARASITICS) \
+			GRAY_SDC=$(abspath constraints/cbr_demap_func.sdc) || status=1; \
+	done; exit $$status
+
+slvt-share: $(REPORT_BUILT_BY)
+	openroad -no_splash -exit -threads 1 -python flow/slvt_share.py --odb $(RESULTS)/$(REPORT_STAGE).odb
+
+utilization: $(REPORT_BUILT_BY)
+	openroad -no_splash -exit -threads 1 -python flow/utilization.py --start --odb $(RESULTS)/3_place.odb
+	openroad -no_splash -exit -threads 1 -python flow/utilization.py --odb $(RESULTS)/$(REPORT_STAGE).odb
+
+# POWER SOURCES
+
+.PHONY: bump-sources
+
+# The IR check feeds each rail at the bumps over the block. Rerun after the outline or the M9 straps change, and
+# commit the result.
+bump-sources: floorplan
+	openroad -no_splash -exit -threads 1 -python flow/bump_sources.py --odb $(RESULTS)/2_floorplan.odb \
+		--toml signoff/cbr_demap.bumps.toml

@@ -66,6 +66,11 @@ export HOLD_SLACK_MARGIN = 15
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The technology LEF has no antenna rules, so antenna repair can find nothing, and at this size it took over ten
+# minutes to do so.
+export SKIP_ANTENNA_REPAIR = 1
+# Hold margin of the repair on the routed database, in ps.
+export ECO_HOLD_MARGIN = 5
 
 # REPORTS
 
