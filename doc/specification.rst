@@ -322,8 +322,18 @@ pins          lane N, core  ``laneN_rst_n``, ``core_rst_n``         reset synchr
 ============  ============  ======================================  ================================
 
 Each Gray bus is held to 500 ps from the source flop to the first synchronizer flop
-and to 200 ps of arrival spread across its bits. A project script measures both on
-the routed design.
+and to 200 ps of arrival spread across its bits. A project script
+(``make gray-report``) measures both, one corner at a time. On the r03 clock tree with
+placement parasitics the worst bus took 171.7 ps and spread 51.4 ps at the slow
+corner.
+
+The sign-off configuration lists each crossing with its scheme, with the enables,
+request toggles and acknowledge toggles as synchronized signals and the words they
+qualify as qualified crossings. The resets carry their scheme in the func mode only,
+because scan mode takes them straight from the pins. On the r03 tree the crossings
+check found 283 crossings and passed in both modes. Synthesis merges the four equal
+reset-state registers of the elastic buffers' core side into one flop, which then
+feeds the synchronizers of every lane across the stripes.
 
 Sizes and margins
 -----------------
@@ -557,7 +567,11 @@ rail with VSS offset by 25 um from VDD. Each bump is a 16 um pad that lands on t
 M9 straps under it. Because the block's position under the bump grid is not known
 yet, the M9 straps of each rail are spaced closer than 16 um less the strap width
 (10.8 um against 14.4 um), so that each pad covers a strap of its rail. The r02
-outline holds about 16 bumps per rail.
+outline holds about 16 bumps per rail. ``make bump-sources`` places the grid from the
+die's south-west corner and writes the feed points of the IR check into
+``signoff/cbr_demap.bumps.toml``, as points 1.6 um apart along every strap of the
+rail under each pad. At the r02 outline that is 18 VDD pads and 15 VSS pads, since
+the VDD column at x = 0 lands on no VDD strap.
 
 Power and IR estimate
 ~~~~~~~~~~~~~~~~~~~~~
