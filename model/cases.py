@@ -23,9 +23,18 @@ STM64_JC_PLANS = [
     {1: (0, 3, 0), 2: (1, 1, 1), 3: (3, 3, 3), 4: (2, 0, 2)},
 ]
 
+# Justification events before the first locked frame move the GFP headers of lanes 0 to 3
+# to bytes 0, 1, 3 and 2 of the channel words.
+WORKLOAD_JC_PLANS = [
+    {},
+    {0: (3, 3, 3)},
+    {0: (1, 1, 1)},
+    {-1: (3, 3, 3), 0: (3, 3, 3)},
+]
+
 CASES = {
     "workload": dict(bonded=False, clients=["fc1200"] * 4, periods=[2884] * 4,
-                     frames=[6] * 4, offsets=[0, 7, 19, 30]),
+                     frames=[6] * 4, offsets=[0, 7, 19, 30], jc_plans=WORKLOAD_JC_PLANS),
     "stm64_jc": dict(bonded=False, clients=["stm64"] * 4, periods=[2988, 2988, 2884, 2884],
                      frames=[5] * 4, jc_plans=STM64_JC_PLANS),
     "bonded_a": dict(bonded=True, periods=[2884] * 4, frames=5, order=[2, 0, 3, 1],
@@ -250,8 +259,11 @@ def expect_fc1200(lane, runs, frames, declared, cut):
             offset + len(model) != len(expected):
         raise AssertionError("delivered 66B blocks differ from the mapper")
 
+    # Byte of the channel word at which each client frame header starts
+    header_bytes = sorted({(frame["start"] - run_start) % 4 for frame in clients})
+
     return dict(bits=expected, starts=starts, declared=declared[0],
-                intervals=[(offset, len(expected), broken)])
+                intervals=[(offset, len(expected), broken)], header_bytes=header_bytes)
 
 
 # BONDED LANES

@@ -11,8 +11,10 @@ from .cases import CASE_ORDER, build_case
 COMMAND = "python3 -m model.make_cases"
 
 SUMMARY = {
-    "workload": "Four OTU2e lanes carrying FC-1200 at 2884 ps, bit offsets 0, 7, 19 and 30, "
-                "justification control always 00.",
+    "workload": "Four OTU2e lanes carrying FC-1200 at 2884 ps, bit offsets 0, 7, 19 and 30. "
+                "Justification events come only before the first frame that a channel takes, "
+                "and they start the client frame headers of lanes 0 to 3 at bytes 0, 1, 3 "
+                "and 2 of the channel words.",
     "stm64_jc": "Four OTU2 lanes carrying STM-64 at 2988, 2988, 2884 and 2884 ps, with NJO data "
                 "(JC 01), PJO stuff (JC 11), JC 10 and frames in which one JC copy disagrees.",
     "bonded_a": "OTU3 carrying STM-256 over four bonded lanes at 2884 ps, physical lanes 0 to 3 "

@@ -112,6 +112,13 @@ def justification_events_seen():
 
 
 @check
+def workload_headers_at_every_byte():
+    case = build_case("workload")
+    offsets = [channel["header_bytes"] for channel in case["channels"]]
+    assert offsets == [[0], [1], [3], [2]], offsets
+
+
+@check
 def framing_out_of_frame_and_reacquire():
     case = build_case("framing")
     intervals = [channel["intervals"] for channel in case["channels"]]

@@ -27,6 +27,8 @@ module cbr_demap_tb;
   localparam int NJO_COUNT         = 1;
   localparam int PJO_COUNT         = 2;
   localparam int JC_DISAGREE_COUNT = 3;
+  localparam int FILL              = 4;
+  localparam int PI_STEP           = 5;
   localparam int GFP_HEC_ERR_COUNT = 6;
   localparam int REALIGN_COUNT     = 7;
 
@@ -60,6 +62,8 @@ module cbr_demap_tb;
   logic [3:0]  lane_clk;
   logic [3:0]  lane_rst_n;
   logic [31:0] lane_data [4];
+  logic [31:0] lane_pin [4];
+  int          lane_copy [4];             // lane whose words the pins carry
   logic        core_clk;
   logic        core_rst_n;
   logic        ring_clk;
@@ -71,7 +75,14 @@ module cbr_demap_tb;
   logic [31:0] chan_data [4];
   logic [3:0]  chan_valid;
   logic [7:0]  chan_pi_step [4];
+  logic        scan_mode;
   logic [12:0] scan_out;
+
+  // A lane can carry the words of another lane, as when two physical lanes
+  // are wired to the same logical lane.
+  for (genvar lane = 0; lane < 4; lane++) begin : pins
+    assign lane_pin[lane] = lane_data[lane_copy[lane]];
+  end
 
   cbr_demap dut (
     .lane0_clk      (lane_clk[0]),
@@ -82,10 +93,10 @@ module cbr_demap_tb;
     .lane1_rst_n    (lane_rst_n[1]),
     .lane2_rst_n    (lane_rst_n[2]),
     .lane3_rst_n    (lane_rst_n[3]),
-    .lane0_data     (lane_data[0]),
-    .lane1_data     (lane_data[1]),
-    .lane2_data     (lane_data[2]),
-    .lane3_data     (lane_data[3]),
+    .lane0_data     (lane_pin[0]),
+    .lane1_data     (lane_pin[1]),
+    .lane2_data     (lane_pin[2]),
+    .lane3_data     (lane_pin[3]),
     .chan0_data     (chan_data[0]),
     .chan1_data     (chan_data[1]),
     .chan2_data     (chan_data[2]),
@@ -107,7 +118,7 @@ module cbr_demap_tb;
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (13'h0),
     .scan_out       (scan_out)
   );
@@ -134,6 +145,9 @@ module cbr_demap_tb;
   int          minimum_words;
   int          minimum_after_resync;
   logic        full_file;                // read status after every complete frame
+  logic        realigned;                // the bench made deskew realign
+  logic [3:0]  gfp_disturbed;            // channels given an errored GFP core header
+  logic        otu3_jc_events;           // the case holds every kind of OTU3 justification event
   longint      minimum_window;           // core cycles of the acceptance window
   realtime     deadline;
   logic [31:0] meta [0:63];
@@ -144,6 +158,8 @@ module cbr_demap_tb;
   logic [3:0]  lane_drive;
   int          lane_first [4];
   int          lane_switch [4];
+  int          lane_fast_from [4];
+  int          lane_fast_until [4];
   real         lock_period;             // lanes run at this period until they lock
   logic [3:0]  lane_loaded;
   real         lane_period [4];
@@ -167,6 +183,8 @@ module cbr_demap_tb;
       .first_word         (lane_first[lane]),
       .lock_period_ns     (lock_period),
       .switch_word        (lane_switch[lane]),
+      .fast_from          (lane_fast_from[lane]),
+      .fast_until         (lane_fast_until[lane]),
       .load               (lane_load),
       .drive              (lane_drive[lane]),
       .clk                (lane_clk[lane]),
@@ -205,6 +223,8 @@ module cbr_demap_tb;
   logic [3:0]  arm_skip;
   int          start_index [4];
   longint      start_position [4];
+  longint      resync_position [4];
+  realtime     resync_time [4];
   int          words_compared [4];
   int          words_since_resync [4];
   int          resyncs [4];
@@ -225,6 +245,8 @@ module cbr_demap_tb;
       .locked             (locked[channel]),
       .start_index        (start_index[channel]),
       .start_position     (start_position[channel]),
+      .resync_position    (resync_position[channel]),
+      .resync_time        (resync_time[channel]),
       .words_compared     (words_compared[channel]),
       .words_since_resync (words_since_resync[channel]),
       .resyncs            (resyncs[channel]),
@@ -789,9 +811,33 @@ module cbr_demap_tb;
     if (!underflow_allowed)
       check_pacing(channel);
     if (client[channel] == 1)
-      expect_register(channel_status(channel, GFP_HEC_ERR_COUNT), 8'h00, 8'hFF, $sformatf("channel %0d GFP_HEC_ERR_COUNT", channel));
+      check_hec_errors(channel);
     if (bonded)
-      expect_register(channel_status(channel, REALIGN_COUNT), 8'h00, 8'hFF, "REALIGN_COUNT");
+      check_realign_count(channel);
+  endtask
+
+  // Only the bench causes header errors.
+  task automatic check_hec_errors(input int channel);
+    logic [7:0] value;
+    read_register(channel_status(channel, GFP_HEC_ERR_COUNT), value);
+    if (gfp_disturbed[channel] && value == 8'h00)
+      fail($sformatf("channel %0d GFP_HEC_ERR_COUNT stayed 0 after an errored core header", channel));
+    if (!gfp_disturbed[channel] && value != 8'h00)
+      fail($sformatf("channel %0d GFP_HEC_ERR_COUNT reads %0d without a disturbance", channel, value));
+  endtask
+
+  // Only channel 0 counts realignments, and only the bench causes them.
+  task automatic check_realign_count(input int channel);
+    logic [7:0] value;
+    read_register(channel_status(channel, REALIGN_COUNT), value);
+    if (channel != 0 && value != 8'h00)
+      fail($sformatf("channel %0d REALIGN_COUNT reads %0d, only channel 0 counts realignments", channel, value));
+    if (channel == 0 && realigned && value == 8'h00)
+      fail("REALIGN_COUNT stayed 0 after a lane was lost in lockstep reading");
+    if (channel == 0 && !realigned && value != 8'h00)
+      fail($sformatf("REALIGN_COUNT reads %0d without a disturbance", value));
+    if (channel == 0)
+      $display("REALIGN_COUNT %0d", value);
   endtask
 
   // Justification events of the frames that the channel demapped, from the
@@ -866,6 +912,171 @@ module cbr_demap_tb;
     end
   endtask
 
+  // LOCKSTEP START
+
+  // Lane N carries OTU3 position p at its word p + skew, and its frame number
+  // 0 boundaries lie (4 - m) mod 4 x 1020 words after its frame alignment
+  // words. Reading starts at the first frame 0 boundary that every lane
+  // passes in frame, once the most delayed lane reaches it.
+  function automatic int lockstep_start(input int found [4], input int number [4], input int delay [4]);
+    int boundary;
+    int position;
+    int latest;
+    logic usable;
+    for (int frame = 0; frame < 8; frame++) begin
+      boundary = found[0] + ((4 - number[0]) % 4) * 1020 + frame * FRAME_WORDS;
+      position = boundary - delay[0];
+      usable = 1'b1;
+      latest = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (position + delay[lane] < found[lane]
+            || (position + delay[lane] - found[lane] - ((4 - number[lane]) % 4) * 1020) % FRAME_WORDS != 0)
+          usable = 1'b0;
+        if (position + delay[lane] > latest)
+          latest = position + delay[lane];
+      end
+      if (usable)
+        return latest;
+    end
+    return -1;
+  endfunction
+
+  // Bonded lanes lock at 1 ns, which the deskew queues only take while they
+  // are not read, so every lane slows down this many words before reading
+  // can start.
+  localparam int SLOW_DOWN_WORDS = 300;
+
+  // The word before which the lanes of the case slow down.
+  task automatic slow_down_word(input int found [4], output int word);
+    int number [4];
+    int delay [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      number[lane] = logical_lane[lane];
+      delay[lane] = int'(meta[17 + lane_file[lane]]);
+    end
+    word = lockstep_start(found, number, delay);
+    if (word < 0)
+      fail("no frame 0 boundary common to the four lanes");
+    word -= SLOW_DOWN_WORDS;
+  endtask
+
+  task automatic next_frame_word(input int lane, input int after, output int word);
+    word = -1;
+    for (int record = record_count[lane] - 1; record >= 0; record--)
+      if (record_word[lane][record] > after)
+        word = record_word[lane][record];
+    if (word < 0)
+      fail($sformatf("lane %0d has no frame alignment word after word %0d", lane, after));
+  endtask
+
+  // Lanes are released from reset shortly before a chosen frame alignment
+  // word, so that the word is the first one that the framer finds.
+  task automatic release_lane_before(input int lane, input int word);
+    wait (lane_index[lane] >= word - 30);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // Physical lane 1 first carries the words of lane 0, so two lanes report
+  // the same logical lane and deskew must not start. Lane 1 then gets its own
+  // words back through a reset and locks once more, and reading starts at the
+  // first frame 0 boundary after that.
+  task automatic duplicate_lane_start();
+    int found [4];
+    int number [4];
+    int delay [4];
+    int refused_start;
+    int own_word;
+    int slow_word;
+
+    // fast until lane 1 has locked to its own words
+    foreach (lane_switch[lane])
+      lane_switch[lane] = 8 * FRAME_WORDS;
+    lane_copy[1] = 0;
+    bring_up();
+    quiet_channels = 4'hF;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      found[lane] = in_frame_word[lane_copy[lane]];
+      number[lane] = logical_lane[lane_copy[lane]];
+      delay[lane] = int'(meta[17 + lane_file[lane_copy[lane]]]);
+    end
+    refused_start = lockstep_start(found, number, delay);
+    if (refused_start < 0)
+      fail("no frame 0 boundary common to the four lanes");
+    wait (lane_index[0] >= refused_start + 300);
+    expect_register(lane_register(1, LANE_STATUS), {2'b00, 2'(logical_lane[0]), 4'b0001}, 8'h37,
+                    "LANE_STATUS of lane 1 carrying the words of lane 0");
+    expect_register(channel_status(0, CHAN_STATUS), 8'h00, 8'h31, "CHAN_STATUS with two lanes of one logical number");
+
+    next_frame_word(1, lane_index[1] + 150, own_word);
+    wait (lane_index[1] >= own_word - 100);
+    lane_rst_n[1] = 1'b0;
+    lane_copy[1] = 1;
+    release_lane_before(1, own_word);
+    found[0] = in_frame_word[0];
+    found[1] = own_word + FRAME_WORDS;
+    found[2] = in_frame_word[2];
+    found[3] = in_frame_word[3];
+    slow_down_word(found, slow_word);
+    foreach (lane_switch[lane])
+      lane_switch[lane] = slow_word;
+    quiet_channels = 4'h0;
+  endtask
+
+  // A lane whose logical number is 0 is reset while the lanes are read in
+  // lockstep, so deskew loses it and realigns. The lanes run fast while it
+  // locks again, and reading resumes at the frame 0 boundary of its lock.
+  // They speed up only once reading has stopped, which is at most 464 words
+  // after the reset: the queue of the reset lane still holds up to the 208
+  // words of skew, and another queue overflows 256 words after that.
+  task automatic realign_after_lane_reset();
+    int lane;
+    int found [4];
+    int own_word;
+    int slow_word;
+
+    lane = 0;
+    for (int candidate = 0; candidate < 4; candidate++)
+      if (logical_lane[candidate] == 0)
+        lane = candidate;
+    arm_channels(4'hF, 1'b0);
+    realigned = 1'b1;
+    wait_lane_edge(lane);
+    #(0.3 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b0;
+    next_frame_word(lane, lane_index[lane] + 600, own_word);
+    for (int other = 0; other < 4; other++)
+      found[other] = in_frame_word[other];
+    found[lane] = own_word + FRAME_WORDS;
+    slow_down_word(found, slow_word);
+    for (int other = 0; other < 4; other++) begin
+      lane_fast_from[other] = lane_index[lane] + 500;
+      lane_fast_until[other] = slow_word;
+    end
+    release_lane_before(lane, own_word);
+    wait_words(4'hF, minimum_after_resync, "before the output resumed after the realignment");
+  endtask
+
+  // ERRORED GFP HEADER
+
+  // A lane carries the words of another lane for 2270 words from just after
+  // the JC byte of row 2, longer than a GFP client frame, so its channel
+  // meets an errored core header in SYNC, hunts again and resumes at a later
+  // client frame. Only the JC copy of row 3 is lost, so the vote keeps the
+  // justification.
+  task automatic corrupt_gfp_header(input int lane, input int source);
+    int frame_word;
+    wait (locked[lane]);
+    next_frame_word(lane, lane_index[lane] - 1000, frame_word);
+    arm_channels(4'(1 << lane), 1'b1);
+    gfp_disturbed[lane] = 1'b1;
+    wait (lane_index[lane] >= frame_word + 1030);
+    lane_copy[lane] = source;
+    wait (lane_index[lane] >= frame_word + 3300);
+    lane_copy[lane] = lane;
+    wait_words(4'(1 << lane), minimum_after_resync, "before the output resumed after an errored GFP header");
+  endtask
+
   // TRAFFIC RUNS
 
   // Waits until every used channel compared the minimum, or the lane files
@@ -907,8 +1118,22 @@ module cbr_demap_tb;
   endfunction
 
   task automatic run_traffic();
-    bring_up();
+    int found [4];
+    int slow_word;
+    if (test_name == "bonded_a") begin
+      duplicate_lane_start();
+    end else begin
+      if (bonded) begin
+        found = in_frame_word;
+        slow_down_word(found, slow_word);
+        foreach (lane_switch[lane])
+          lane_switch[lane] = slow_word;
+      end
+      bring_up();
+    end
     lockstep_check = bonded;
+    if (test_name == "stress")
+      corrupt_gfp_header(0, 1);
     wait_words(channels_used, 64, "before the output started");
     if (bonded)
       for (int channel = 1; channel < 4; channel++)
@@ -922,6 +1147,8 @@ module cbr_demap_tb;
 
     wait_enough_words();
     window_open = 1'b0;
+    if (test_name == "bonded_b")
+      realign_after_lane_reset();
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes_used[lane]) begin
         check_lane_in_frame(lane);
@@ -930,7 +1157,7 @@ module cbr_demap_tb;
     end
     for (int channel = 0; channel < 4; channel++) begin
       if (channels_used[channel]) begin
-        check_channel_status(channel, test_name == "stress");
+        check_channel_status(channel, test_name == "stress" || realigned);
         if (test_name == "stm64_jc")
           check_justification_counters(channel);
       end
@@ -946,12 +1173,16 @@ module cbr_demap_tb;
       report_acceptance();
   endtask
 
-  // Every channel counts the broadcast justification decision.
+  // Every channel counts the broadcast justification decision. In a case with
+  // OTU3 justification events the run lasts until each kind has been demapped.
   task automatic check_broadcast_counters();
     logic [7:0] first;
     logic [7:0] value;
     for (int counter = NJO_COUNT; counter <= JC_DISAGREE_COUNT; counter++) begin
       read_register(channel_status(0, counter), first);
+      $display("bonded counter %0d: %0d", counter, first);
+      if (otu3_jc_events && first == 8'h00)
+        fail($sformatf("bonded counter %0d is still 0", counter));
       for (int channel = 1; channel < 4; channel++) begin
         read_register(channel_status(channel, counter), value);
         if (value != first)
@@ -978,7 +1209,9 @@ module cbr_demap_tb;
   // Channel 0 sees two core resets, each followed by its own restart. Lanes 1
   // to 3 are reset between them, each at another point of its pointer
   // transfer, and resume two lane frames later. Lanes 0 and 1 run at the
-  // slowest lane clock, which the core reset length must cover.
+  // slowest lane clock, which the core reset length must cover. The second
+  // core reset is taken straight from the pin, as in scan mode, until the
+  // channels have resumed.
   task automatic run_resets_alone();
     bring_up();
     wait_words(4'hF, 300, "before the output started");
@@ -996,9 +1229,11 @@ module cbr_demap_tb;
     wait_words(4'h1, 300, "before channel 0 resumed after the first core reset");
 
     arm_channels(4'hF, 1'b0);
+    scan_mode = 1'b1;
     pulse_core_reset(1, 1.5 * core_period + 0.05);
     read_after_reset(channel_status(1, CHAN_STATUS));
     wait_words(4'hF, 300, "before the output resumed after the second core reset");
+    scan_mode = 1'b0;
 
     ring_reset_alone();
     check_minimum_words(minimum_words);
@@ -1148,12 +1383,14 @@ module cbr_demap_tb;
     expect_register(channel_config(3, LOOP_GAIN), 8'h21, 8'hFF, "LOOP_GAIN of a disabled channel");
 
     // lane 3 in reset does not answer, and answers once out of reset
+    lane_first[3] = in_frame_word[3] - 400;
+    lane_drive[3] = 1'b1;
     read_register(lane_register(3, LANE_STATUS), value, UNAVAILABLE);
     read_register(lane_register(3, OOF_COUNT), value, UNAVAILABLE);
-    lane_rst_n[3] = 1'b1;
+    release_lane_after(3, in_frame_word[3]);
     ring_idle(20);
-    expect_register(lane_register(3, LANE_STATUS), 8'h02, 8'h03, "LANE_STATUS of an idle lane");
-    expect_register(lane_register(3, OOF_COUNT), 8'h00, 8'hFF, "OOF_COUNT of an idle lane");
+    expect_register(lane_register(3, LANE_STATUS), 8'h02, 8'h03, "LANE_STATUS of a hunting lane");
+    expect_register(lane_register(3, OOF_COUNT), 8'h00, 8'hFF, "OOF_COUNT of a hunting lane");
 
     // a packet for the next node passes unexecuted
     ring_transact(1'b1, LANE_EN_ADDRESS, 8'h00, value, status, 8'h01);
@@ -1183,6 +1420,18 @@ module cbr_demap_tb;
     if (reply[2] != address[7:0] || reply[3] != 8'h00 || reply[4] != DONE)
       fail($sformatf("second of two packets returned address %02h data %02h status %02h", reply[2], reply[3], reply[4]));
 
+    // two packets in the node at once, both for the ring registers
+    script = '{{2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b10, 8'h00},
+               {2'b11, 8'h00}, {2'b11, 8'h00}, {2'b11, CHAN_EN_ADDRESS[7:0]}, {2'b11, 8'h00}, {2'b11, 8'h00},
+               {2'b10, 8'h00}};
+    ring.play(script);
+    ring.wait_reply(reply);
+    if (reply[3] != ID_VALUE || reply[4] != DONE)
+      fail($sformatf("first of two register reads returned %02h status %02h", reply[3], reply[4]));
+    ring.wait_reply(reply);
+    if (reply[3] != {4'h0, channels_used} || reply[4] != DONE)
+      fail($sformatf("second of two register reads returned %02h status %02h", reply[3], reply[4]));
+
     // status under traffic
     wait_words(channels_used, 64, "before the output started");
     for (int lane = 0; lane < 3; lane++)
@@ -1190,7 +1439,16 @@ module cbr_demap_tb;
     for (int channel = 0; channel < 3; channel++)
       check_channel_status(channel, 1'b0);
 
+    lane_hunting_after_release(3);
+
     check_overhead_reads();
+    check_overhead_latest(1, 8);
+    check_overhead_latest(2, 8);
+
+    channel_without_reads(3);
+
+    for (int channel = 0; channel < 3; channel++)
+      check_exact_justification(channel);
 
     // core domain in reset does not answer
     arm_channels(channels_used, 1'b0);
@@ -1199,9 +1457,129 @@ module cbr_demap_tb;
     core_rst_n = 1'b1;
     ring_idle(10);
     read_register(channel_status(0, CHAN_STATUS), value);
+    for (int pass = 0; pass < 2; pass++)
+      read_cut_by_core_reset();
+    read_register(channel_status(0, CHAN_STATUS), value);
 
     ring_reset_packets();
     check_minimum_words(minimum_words);
+  endtask
+
+  // Core reset starts just after the node has sent a read request to the
+  // core, before the core answers, so the read gets 02. Two such reads in a
+  // row find the request toggle in both states: the reset answers one of
+  // them as unanswered, and the other stays open until the reset ends.
+  task automatic read_cut_by_core_reset();
+    logic [9:0] script [$];
+    logic [7:0] reply [5];
+    logic [9:0] address;
+    address = channel_status(0, CHAN_STATUS);
+    script = '{{2'b11, 8'h00}, {2'b11, {6'h00, address[9:8]}}, {2'b11, address[7:0]}, {2'b11, 8'h00}, {2'b11, 8'h00},
+               {2'b10, 8'h00}};
+    ring.flush();
+    fork
+      ring.play(script);
+      begin
+        // the request leaves the node at the eighth edge of the script
+        repeat (8) @(posedge ring_clk);
+        #0.5;
+        core_rst_n = 1'b0;
+      end
+    join
+    ring.wait_reply(reply);
+    if (reply[3] != 8'h00 || reply[4] != UNAVAILABLE)
+      fail($sformatf("read cut by core reset returned %02h status %02h", reply[3], reply[4]));
+    core_rst_n = 1'b1;
+    ring_idle(10);
+  endtask
+
+  // Releases a lane from reset while the given word is on its pins, between
+  // two clock edges. The framer must not take that word.
+  task automatic release_lane_after(input int lane, input int word);
+    wait (lane_index[lane] >= word + 1);
+    if (lane_index[lane] != word + 1)
+      fail($sformatf("lane %0d passed word %0d before its release", lane, word));
+    #(0.5 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // A lane released with its IN_FRAME word on the pins finds the next frame
+  // alignment word, so it is still out of frame one frame later. Its channel
+  // is then configured with NOMINAL 0, which reads nothing from the client
+  // buffer, and enabled with the lane.
+  task automatic lane_hunting_after_release(input int lane);
+    int released;
+    released = in_frame_word[lane];
+    wait (lane_index[lane] >= released + FRAME_WORDS + 200);
+    if (lane_index[lane] > released + 2 * FRAME_WORDS - 200)
+      fail($sformatf("lane %0d status read too late", lane));
+    expect_register(lane_register(lane, LANE_STATUS), 8'h02, 8'h03,
+                    $sformatf("lane %0d LANE_STATUS one frame after a release on a frame alignment word", lane));
+
+    write_register(channel_config(lane, CHAN_CFG), 8'h00);
+    for (int position = 0; position < 3; position++)
+      write_register(channel_config(lane, NOMINAL + position), 8'h00);
+    write_register(channel_config(lane, LOOP_GAIN), LOOP_GAIN_VALUE);
+    output_checks[lane] = 1'b0;
+    quiet_channels[lane] = 1'b0;
+    write_register(LANE_EN_ADDRESS, {4'h0, lanes_used} | 8'(1 << lane));
+    write_register(CHAN_EN_ADDRESS, {4'h0, channels_used} | 8'(1 << lane));
+  endtask
+
+  // Two frames after the release the lane is in frame and its channel has
+  // started. With no reads the buffer overflows, FILL reads FF, and the loop
+  // error of 512 words drives the step code to its limit.
+  task automatic channel_without_reads(input int lane);
+    int released;
+    released = in_frame_word[lane];
+    wait (lane_index[lane] >= released + 2 * FRAME_WORDS + 200);
+    expect_register(lane_register(lane, LANE_STATUS), 8'h01, 8'h03,
+                    $sformatf("lane %0d LANE_STATUS two frames after its release", lane));
+    wait (lane_index[lane] >= released + 2 * FRAME_WORDS + 2000);
+    expect_register(channel_status(lane, CHAN_STATUS), 8'h29, 8'h2D, $sformatf("channel %0d CHAN_STATUS without reads", lane));
+    expect_register(channel_status(lane, FILL), 8'hFF, 8'hFF, $sformatf("channel %0d FILL without reads", lane));
+    expect_register(channel_status(lane, PI_STEP), 8'h7F, 8'hFF, $sformatf("channel %0d PI_STEP without reads", lane));
+    write_register(CHAN_EN_ADDRESS, {4'h0, channels_used});
+    write_register(LANE_EN_ADDRESS, {4'h0, lanes_used});
+  endtask
+
+  // Reads the justification counters where they are exact: each counted
+  // frame has passed both points at which a counter may move (its last JC
+  // row and its NJO byte), and the first frame after the lane file has not
+  // reached its JC rows. The count runs from the frame at which the channel
+  // started to the last frame of the file with an event.
+  task automatic check_exact_justification(input int channel);
+    int         lane;
+    int         first;
+    int         last;
+    int         expected [3];
+    logic [7:0] value;
+
+    lane = channel;
+    first = -1;
+    for (int record = 0; record < record_count[lane]; record++)
+      if (record_payload_bit[lane][record] == start_position[channel])
+        first = record;
+    if (first < 0)
+      fail($sformatf("channel %0d: start bit %0d is no frame start of lane %0d", channel, start_position[channel], lane));
+    last = first;
+    for (int record = first; record < record_count[lane]; record++)
+      if (record_jc[lane][record] != 3'b000)
+        last = record;
+
+    wait (lane_index[lane] >= record_word[lane][last] + 3064 + 64);
+    if (lane_index[lane] > record_word[lane][record_count[lane] - 1] + FRAME_WORDS + 2043 - 64)
+      fail($sformatf("channel %0d justification counters read too late", channel));
+    expected = '{0, 0, 0};
+    for (int record = first; record <= last; record++)
+      for (int counter = 0; counter < 3; counter++)
+        expected[counter] += int'(record_jc[lane][record][counter]);
+    for (int counter = 0; counter < 3; counter++) begin
+      read_register(channel_status(channel, NJO_COUNT + counter), value);
+      if (int'(value) != expected[counter])
+        fail($sformatf("channel %0d counter %0d reads %0d, expected %0d", channel, NJO_COUNT + counter, value, expected[counter]));
+      $display("channel %0d counter %0d: %0d", channel, NJO_COUNT + counter, value);
+    end
   endtask
 
   // Reads of the overhead window run back to back until one has spanned a
@@ -1253,6 +1631,56 @@ module cbr_demap_tb;
     if (spanning == 0)
       fail("no overhead window read spanned a frame start");
     $display("overhead window: %0d reads spanned a frame start", spanning);
+  endtask
+
+  function automatic logic [7:0] overhead_byte(input int lane, input int record, input int offset);
+    case (lane)
+      0: return lanes[0].source.overhead_byte(record, offset);
+      1: return lanes[1].source.overhead_byte(record, offset);
+      2: return lanes[2].source.overhead_byte(record, offset);
+      default: return lanes[3].source.overhead_byte(record, offset);
+    endcase
+  endfunction
+
+  // The first errored FAS of a lane, else the last frame but one of its file.
+  function automatic int checked_frame(input int lane);
+    for (int record = 0; record < record_count[lane]; record++)
+      if (record_kind[lane][record] == ERRORED)
+        return record;
+    return record_count[lane] - 2;
+  endfunction
+
+  // Reads the first bytes of a channel's overhead window while the frame of a
+  // record is the last complete one, and compares them with that frame.
+  task automatic check_overhead_frame(input int channel, input int lane, input int record, input int count);
+    logic [7:0] value;
+    int         frame_end;
+    frame_end = record_word[lane][record] + FRAME_WORDS;
+    wait (lane_index[lane] >= frame_end + 200);
+    if (lane_index[lane] > frame_end + FRAME_WORDS - 400)
+      fail($sformatf("channel %0d overhead window read too late for the frame at word %0d", channel, record_word[lane][record]));
+    for (int offset = 0; offset < count; offset++) begin
+      read_register(overhead_window(channel, offset), value);
+      if (value != overhead_byte(lane, record, offset))
+        fail($sformatf("channel %0d overhead byte %0d of the frame at lane word %0d reads %02h, expected %02h",
+                       channel, offset, record_word[lane][record], value, overhead_byte(lane, record, offset)));
+    end
+  endtask
+
+  // Reads the window of a channel whose frame that was last completed is at
+  // least 200 words old and ends at least 400 words later.
+  task automatic check_overhead_latest(input int channel, input int count);
+    int chosen;
+    chosen = -1;
+    while (chosen < 0) begin
+      for (int record = 0; record < record_count[channel]; record++)
+        if (lane_index[channel] >= record_word[channel][record] + FRAME_WORDS + 200
+            && lane_index[channel] <= record_word[channel][record] + 2 * FRAME_WORDS - 400)
+          chosen = record;
+      if (chosen < 0)
+        @(posedge lane_clk[channel]);
+    end
+    check_overhead_frame(channel, channel, chosen, count);
   endtask
 
   // A write cut by ring reset and a write whose first bytes come during
@@ -1366,6 +1794,14 @@ module cbr_demap_tb;
       check_lane_counters(lane);
     end
 
+    // overhead of the undisturbed channels, the frame after an errored FAS included
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!disturbed[lane])
+          check_overhead_frame(lane, lane, checked_frame(lane) + pass, 8);
+      end
+    end
+
     // status while out of frame, then after frame is found again
     for (int lane = 0; lane < 4; lane++) begin
       if (!disturbed[lane])
@@ -1389,6 +1825,25 @@ module cbr_demap_tb;
     for (int channel = 0; channel < 4; channel++)
       if (resyncs[channel] != (disturbed[channel] ? 1 : 0))
         fail($sformatf("channel %0d resynchronised %0d times", channel, resyncs[channel]));
+
+    // The output resumes with the frame whose FAS word regains frame
+    // alignment, so not before the lane has delivered that word. Its client
+    // bit is known where the lane has not slipped.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!disturbed[lane])
+        continue;
+      for (int record = 0; record < record_count[lane]; record++) begin
+        if (record_word[lane][record] != found_word[lane])
+          continue;
+        $display("channel %0d resumed at bit %0d at %0.1f ns, lane %0d regained frame at %0.1f ns",
+                 lane, resync_position[lane], resync_time[lane], lane, record_time[lane][record]);
+        if (resync_time[lane] < record_time[lane][record])
+          fail($sformatf("channel %0d resumed before lane %0d regained frame", lane, lane));
+        if (!moved[lane] && resync_position[lane] != record_payload_bit[lane][record])
+          fail($sformatf("channel %0d resumed at bit %0d, the frame at which lane %0d regains frame starts at bit %0d",
+                         lane, resync_position[lane], lane, record_payload_bit[lane][record]));
+      end
+    end
     check_minimum_words(minimum_words);
   endtask
 
@@ -1481,6 +1936,9 @@ module cbr_demap_tb;
       lane_phase[lane] = 0.13;
       arm_count[lane] = 0;
       arm_skip[lane] = 1'b0;
+      lane_copy[lane] = lane;
+      lane_fast_from[lane] = 0;
+      lane_fast_until[lane] = 0;
     end
     nominal_follows_clock = 1'b1;
     lock_period = 0.0;
@@ -1488,13 +1946,16 @@ module cbr_demap_tb;
     lanes_held = 4'h0;
     channels_used = 4'hF;
     full_file = 1'b0;
+    realigned = 1'b0;
+    gfp_disturbed = 4'h0;
+    otu3_jc_events = 1'b0;
     minimum_window = 0;
     minimum_words = 3000;
     minimum_after_resync = 300;
 
-    // Runs at the case's own lane rates lock at a shorter period: 1 ns for
-    // independent lanes, 2 ns for bonded ones to stay under the half word per
-    // cycle of a deskew queue.
+    // Runs at the case's own lane rates lock at a shorter period of 1 ns.
+    // Bonded lanes slow down before deskew can start reading, because a
+    // deskew queue takes only half a word per cycle.
     case (test_name)
       "workload": begin
         case_dir = "tests/cases/workload";
@@ -1505,17 +1966,30 @@ module cbr_demap_tb;
       "bonded_a": begin
         // 2 ns keeps each lane under the half word per cycle of its deskew queue
         case_dir = "tests/cases/bonded_a";
+        lock_period = 1.0;
         for (int lane = 0; lane < 4; lane++)
           clock_ratio[lane] = 2000.0 / 2884.0;
+        // lane 1 samples the words of lane 0 away from their edge
+        lane_phase[1] = 0.53;
         minimum_words = 1000;
       end
       "bonded_c":  begin
         case_dir = "tests/cases/bonded_c";
-        lock_period = 2.0;
-        minimum_words = 2000;
+        lock_period = 1.0;
+        // 4200 words take the output past the first OTU3 frames with disagreeing JC copies
+        otu3_jc_events = 1'b1;
+        minimum_words = 4200;
       end
       "stress": begin
+        // Lanes at 900 ps offer 0.99 word per core cycle, and lane 3 repeats
+        // the FC-1200 stream of lane 0.
         case_dir = "tests/cases/stress";
+        for (int lane = 0; lane < 4; lane++)
+          clock_ratio[lane] = 0.9;
+        // lane 0 samples the words of lane 1 away from their edge
+        lane_phase[1] = 0.43;
+        lane_file[3] = 0;
+        channel_file[3] = 0;
         minimum_words = 2000;
       end
       "stm64_jc": begin
@@ -1525,7 +1999,7 @@ module cbr_demap_tb;
       end
       "bonded_b": begin
         case_dir = "tests/cases/bonded_b";
-        lock_period = 2.0;
+        lock_period = 1.0;
         minimum_words = 1000;
         for (int lane = 0; lane < 4; lane++)
           lane_phase[lane] = 0.13 + 0.61 * real'(lane);
@@ -1580,6 +2054,7 @@ module cbr_demap_tb;
   initial begin
     lane_rst_n = 4'h0;
     core_rst_n = 1'b0;
+    scan_mode = 1'b0;
     lane_load = 1'b0;
     lane_drive = 4'h0;
     checker_load = 1'b0;

@@ -16,6 +16,8 @@ module channel_checker #(
   output logic        locked,
   output int          start_index,
   output longint      start_position,     // expected bit at which the output started
+  output longint      resync_position,    // expected bit of the last resynchronisation
+  output realtime     resync_time,
   output int          words_compared,
   output int          words_since_resync,
   output int          resyncs,
@@ -215,6 +217,8 @@ module channel_checker #(
             armed = 1'b0;
             awaiting_resync = 1'b0;
             resyncs++;
+            resync_position = longint'(starts[candidate]);
+            resync_time = $realtime;
             bits_since_resync = 0;
             $display("channel %0d: resynchronised at output bit %0d to start candidate %0d (bit %0d) at %0.1f ns",
                      CHANNEL, search_position, candidate, starts[candidate], $realtime);
@@ -287,6 +291,8 @@ module channel_checker #(
     locked = 1'b0;
     start_index = -1;
     start_position = -1;
+    resync_position = -1;
+    resync_time = 0.0;
     resyncs = 0;
     awaiting_resync = 1'b0;
     armed = 1'b0;

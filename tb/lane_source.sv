@@ -10,6 +10,8 @@ module lane_source #(
   input  int          first_word,         // first word of the file to drive
   input  real         lock_period_ns,     // period until switch_word, 0 for none
   input  int          switch_word,
+  input  int          fast_from,          // lock_period_ns again from this word
+  input  int          fast_until,         // up to this word
   input  logic        load,
   input  logic        drive,
   output logic        clk,
@@ -261,7 +263,8 @@ module lane_source #(
 
   // Edges are placed on an exact real-time grid, so periods finer than the
   // 1 ps resolution (a 100 ppm offset) hold on average. A lane may run at a
-  // shorter period until it reaches switch_word, because lock takes a frame.
+  // shorter period until it reaches switch_word, because lock takes a frame,
+  // and again between fast_from and fast_until while a lane locks once more.
   initial begin
     realtime next_edge;
     wait (loaded);
@@ -269,7 +272,7 @@ module lane_source #(
     forever begin
       #(next_edge - $realtime);
       clk = ~clk;
-      if (lock_period_ns > 0.0 && index < switch_word)
+      if (lock_period_ns > 0.0 && (index < switch_word || (index >= fast_from && index < fast_until)))
         next_edge = next_edge + lock_period_ns / 2.0;
       else
         next_edge = next_edge + applied_period_ns / 2.0;
