@@ -18,18 +18,21 @@ ID   Failing case                           Severity  Fix, or reason for none   
 ===  =====================================  ========  =================================  ==========================
 R1   Bonded OTU3 at zero skew. A lane sees  serious   Align on the OTU3 frame boundary   ``bonded_a``,
      its FAS once in four OTU3 frames, so             every 1,020 lane words, numbered   ``bonded_b``,
-     the lanes' frame starts lie 1,020 to             (m + position / 1020) mod 4, and   ``bonded_c`` (pass)
-     3,060 words apart, which overflows               start reading at number 0.
-     the queue and pairs different frames.
+     the lanes' frame starts lie 1,020 to             (m + position / 1020) mod 4, and   ``bonded_c`` (pass).
+     3,060 words apart, which overflows               start reading at number 0.         ``bonded_b`` also resumes
+     the queue and pairs different frames.                                               at a later frame 0 after
+                                                                                         a realignment (pass at
+                                                                                         f2e79e5)
 R2   Logical lane 2 on physical lane 0.     serious   The deskew reads m from the        ``bonded_a`` (order 2, 0,
-     The mux selects by logical lane, but             descrambled MFAS byte of the word  3, 1), ``bonded_b``,
-     m was known only in the lane domain              at lane position 1. No new         ``bonded_c`` (pass)
-     and the 46-bit buffer word has no                crossing.
-     room for it.
+     The mux selects by logical lane, but             descrambled MFAS byte of the word  3, 1, and two lanes of
+     m was known only in the lane domain              at lane position 1. No new         one logical number, which
+     and the 46-bit buffer word has no                crossing.                          must not start deskew),
+     room for it.                                                                        ``bonded_b``, ``bonded_c``
+                                                                                         (pass at f2e79e5)
 R3   Bonded mode at one lane word per core  serious   A lockstep read takes the port     ``bonded_b`` at 600 ns of
-     cycle. The single-port queue needs a             and the elastic buffer pops only   skew, ``stress`` at 1 ns
-     write and a read per word, and a                 when it is free. The queue is      lanes (pass)
-     two-word staging register overflows              specified at 0.5 word per cycle,
+     cycle. The single-port queue needs a             and the elastic buffer pops only   skew, ``stress`` at 900 ps
+     write and a read per word, and a                 when it is free. The queue is      lanes, 0.99 word per core
+     two-word staging register overflows              specified at 0.5 word per cycle,   cycle (pass at f2e79e5)
      on the third word.                               1.62 times the fastest lane.
 R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A FIFO sits in front of each       ``stress`` at 32 bits
      words back to back needs two cycles a  at 16     narrower or growing stage, which   (pass). The 16-bit width
@@ -39,11 +42,13 @@ R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A FIFO sits in front of ea
                                                       from the measured peaks. The
                                                       width is 32.
 R5   Lane reset alone with both pointers    serious   Pointers do not jump. A reset of   ``resets_alone``,
-     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass). A
-     and the core reads 51 stale words. A             reader drains. Pointers are        random start state is
-     4-cycle core reset ends before the               zeroed only while both sides are   planned.
-     lane sees it.                                    in reset. Minimum lengths are 16
-                                                      lane, 32 core and 16 ring cycles.
+     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass), and
+     and the core reads 51 stale words. A             reader drains. Pointers are        the four-state simulation
+     4-cycle core reset ends before the               zeroed only while both sides are   with every reset at its
+     lane sees it.                                    in reset. Minimum lengths are 16   minimum length from
+                                                      lane, 32 core and 16 ring cycles.  power-up (pass at
+                                                                                         f2e79e5). A random start
+                                                                                         state is planned.
 R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    planned: sign-off timing
      case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  of ``shift`` at SS and FF
      through an ICG with SE at 1, so 4,400            a timed input (2.0 ns) in the      in a later flow run, and
@@ -76,12 +81,12 @@ R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock 
      leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  later flow run builds the
      typical corner (limit 60 ps) and                 with the flops.                    clock tree
      delays its flops by about 23 ps.
-S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload``, ``stress``
-     The 10.31 Gb/s payload expanded by               descrambling, superblock           (pass)
-     528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit
-     GFP headers and CRCs go out as client            blocks and x^58 rescrambling are
-     data, and block starts are lost.                 specified. The stimulus is built
-                                                      from the ITU-T G.709 mapping.
+S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload`` (client frame
+     The 10.31 Gb/s payload expanded by               descrambling, superblock           headers at bytes 0, 1, 3
+     528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit    and 2 of the channel
+     GFP headers and CRCs go out as client            blocks and x^58 rescrambling are   word), ``stress`` (an
+     data, and block starts are lost.                 specified. The stimulus is built   errored GFP core header)
+                                                      from the ITU-T G.709 mapping.      (pass at f2e79e5)
 S2   Pacing and step code at different      serious   The truncation remainder is        ``rate_loop``, and the
      precision. At 100.25 steps, valid                carried into the next code, the    pacer check in every run
      paces at 100.25 while the code stays             pacer adds the registered code,    (pass)
@@ -97,9 +102,9 @@ S3   East-edge timing without insertion     serious   The output delay counts fr
      block's check passes.                            delayed by the balanced latency
                                                       at each corner.
 S4   A status read of a lane held in        serious   The wait is bounded by the node's  ``ring`` (02 from a lane
-     reset. No acknowledge returns, the               delay and answered with status     or core in reset),
-     reply is undefined, and a late                   02. No new request starts while a  ``resets_alone`` (pass)
-     acknowledge after the reset can be               handshake is open, and each
-     taken for the next read.                         reset's rules and minimum length
+     reset. No acknowledge returns, the               delay and answered with status     or core in reset, and for
+     reply is undefined, and a late                   02. No new request starts while a  two reads cut by a core
+     acknowledge after the reset can be               handshake is open, and each        reset), ``resets_alone``
+     taken for the next read.                         reset's rules and minimum length   (pass at f2e79e5)
                                                       include the handshake.
 ===  =====================================  ========  =================================  ==========================

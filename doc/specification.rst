@@ -644,67 +644,158 @@ specification and the ports-and-registers note, by someone other than the RTL's
 author, against a reference model that also writes the test cases in
 ``tests/cases``. It plays the case files into the lanes, acts as the only other node
 on the ring and compares every client bit on each enabled channel. Bring-up reads ID
-in the first ring cycle after reset and then writes CTRL, each channel's
-configuration (LOOP_GAIN 0F, so KP 15 and KI 0), CHAN_EN and LANE_EN.
+in the first ring cycle after reset and then writes CTRL and LANE_EN, each channel's
+configuration (LOOP_GAIN 0F, so KP 15 and KI 0) and CHAN_EN. The framers therefore
+hunt while the channels are configured.
 
 A channel's checker takes the first start candidate that matches 128 output bits and
-descrambles FC-1200 output from zero history. Only a reset or loss of frame caused
-by the run itself may move the output to a later candidate. In every cycle the
-testbench also holds the outputs to the port rules. Data keeps its last word between
-valids, the step code stays 0 before reading starts and moves at most once in 256
-cycles, valids never outrun a pacer model (P += NOMINAL + 8 x code), and bonded
-valids and step codes are equal. A run passes only if each enabled channel compared
-its minimum number of words (900 to 3,000). Runs that measure no lane rate play the
-lanes at 1 ns with NOMINAL scaled, because a lane needs a whole frame to lock.
+descrambles FC-1200 output from zero history. Only a disturbance that the run causes
+itself (a reset, a loss of frame, or a lane that carries another lane's words) may
+move the output to a later candidate. In every cycle the testbench also holds the
+outputs to the port rules. Data keeps its last word between valids, the step code
+stays 0 before reading starts and moves at most once in 256 cycles, valids never
+outrun a pacer model (P += NOMINAL + 8 x code), a disabled channel gives no valid,
+and bonded valids and step codes are equal. A run passes only if each enabled
+channel compared its minimum number of words (400 to 4,200), and at least 300 more
+after each resynchronisation (500 in ``framing``).
 
-All eleven runs pass under ``signoff run --only lock,design,bench`` at commit
-2249591, with 19 of 19 bench items and ``bench_accept_pct`` = 30.82.
+Since commit cadfc5a the runs skip what the checks do not need. Each lane starts 64
+words before its first frame alignment word, and bonded lanes all skip the same
+number of words, which keeps their skew. A run at the case's own lane rates plays
+its lanes at 1 ns until they are in frame, and at the case's period from the frame
+where the channel starts. Bonded lanes slow down together 300 words before the
+frame 0 boundary at which lockstep reading can start, because a deskew queue takes
+only half a word per cycle. ``ring``, ``framing`` and ``resets_all`` measure no lane
+rate and play the lanes at about 1 ns throughout, with NOMINAL scaled to match.
 
 ============  ===============  ==================================================  ======
 Run           Case             What it adds                                        Result
 ============  ===============  ==================================================  ======
-workload      workload         real clocks and FC-1200 on all lanes, ``FIGURE      pass
-                               accept_pct`` over 9,000 core cycles, power
-                               activity
+workload      workload         real clocks and FC-1200 on all lanes, client frame  pass
+                               headers at bytes 0, 1, 3 and 2 of the channel
+                               word, ``FIGURE accept_pct`` over 6,000 core
+                               cycles, power activity
 stm64_jc      stm64_jc         334.7 and 346.8 MHz, justification counters from    pass
                                the lane files
 bonded_a      bonded_a         2 ns lanes in the order 2, 0, 3, 1, logical lane    pass
-                               in LANE_STATUS
+                               in LANE_STATUS. Lane 1 first carries the words of
+                               lane 0, and deskew must not start (CHAN_STATUS
+                               bits 0, 4 and 5 stay 0) until a lane reset gives
+                               lane 1 its own words
 bonded_b      bonded_b         real clocks with 600 ns of skew and lanes at        pass
-                               different phases
-bonded_c      bonded_c         334.7 MHz and equal justification counters on all   pass
-                               channels
-stress        stress           1 ns lanes with no overflow flag and no             pass
-                               elastic-buffer overflow
+                               different phases. The lane that carries logical
+                               lane 0 is reset during lockstep reading, the
+                               output resumes at a later frame 0, and
+                               REALIGN_COUNT reads at least 1 on channel 0 and 0
+                               on channels 1 to 3
+bonded_c      bonded_c         334.7 MHz for 4,200 words, with the NJO, PJO and    pass
+                               JC disagreement counters each at least 1 and
+                               equal on all four channels
+stress        stress           900 ps lanes (0.99 word per core cycle), lane 3     pass
+                               repeating the FC-1200 stream of lane 0, no
+                               overflow. Lane 0 carries the words of lane 1 for
+                               2,270 words, so channel 0 meets an errored GFP
+                               core header, counts it in GFP_HEC_ERR_COUNT and
+                               resumes
 resets_alone  stm64_jc         two core and three lane resets at minimum length,   pass
                                at different points of a pointer transfer, each
-                               with a read right after it, and a ring reset with
-                               a packet in its first cycle
+                               with a read right after it, the second core reset
+                               with ``scan_mode`` = 1, and a ring reset with a
+                               packet in its first cycle
 resets_all    workload         all resets together while every channel delivers    pass
 ring          stm64_jc         register classes, refusals, 02 from a lane or core  pass
                                in reset, malformed frames, packets around ring
-                               reset, and overhead window reads across frame
-                               starts that return one frame's bytes
+                               reset, two register reads back to back, overhead
+                               window reads across frame starts that return one
+                               frame's bytes, the windows of channels 1 and 2,
+                               and justification counters read where the count
+                               is exact. Lane 3 is released with its FAS word on
+                               the pins and must still be out of frame a frame
+                               later. Channel 3 then runs with NOMINAL 0 until
+                               FILL reads FF and PI_STEP 7F. Two reads cut by a
+                               core reset just after the request leaves the node
+                               return 02
 framing       framing          OOF and FAS error counts against a reference        pass
                                framer, LANE_STATUS out of frame, data before and
-                               after the loss of frame
-rate_loop     workload lane 0  lanes at +100 and -100 ppm with the step code       pass
-                               trend compared
+                               after the loss of frame, output that resumes no
+                               earlier than the lane regains frame, and the
+                               overhead windows of channels 2 and 3 (channel 2
+                               at its errored FAS frame and the next)
+rate_loop     workload lane 0  lanes at +100 and -1,900 ppm, with the step code    pass
+                               trend over 16,000 core cycles compared
 ============  ===============  ==================================================  ======
+
+All eleven runs pass in the sign-off run on the content of commit f2e79e5
+(``signoff run --only lock,design,bench,coverage,mutants``), which gave the figures
+below. Commit cadfc5a had cut the simulation time of the runs from 34.1 s to
+18.3 s, and the checks added since then bring it to 26.5 s, inside the 40 s that
+sign-off allows the runs together. In ``rate_loop`` of that run the step codes of
+the fast lanes moved 5.0 and 4.9 more than those of the slow lanes, against 4.67
+expected, and the run fails below 2.34.
+
+====================================  ======================================
+Figure                                Sign-off run at f2e79e5
+====================================  ======================================
+bench items                           19 of 19
+``bench_accept_pct``                  30.82 (1,849 words in 6,000 cycles)
+simulation time of the 11 runs        26.5 s
+bench check with its Verilator build  92 s
+line coverage                         99.35% (1,227 of 1,235, at least 90%)
+branch coverage                       99.46% (549 of 552, at least 90%)
+mutants caught                        29 of 30 (at least 26)
+mutants caught in control logic       18 of 20 (at least 14)
+====================================  ======================================
+
+The lines and branches left uncovered are a framer in PRESYNC that misses the frame
+alignment word and returns to HUNT, an elastic-buffer overflow, and an overhead
+snapshot in the same cycle as a bank swap. No run causes them.
+
+The mutant check has run past its baseline since commit 5f676e0. Yosys writes a
+variable part-select on the left-hand side as a part-select with a negative base,
+which the check's simulator (Verilator 5.046) reads as 0, so channel fields of the
+ring register file did not hold what was written. The register file now writes
+each field through a constant select. Three mutants survive:
+
+========================================  ==========================================
+Surviving mutant                          Why no run catches it
+========================================  ==========================================
+bit 4 of the fill of channel 1 held at 0  The testbench knows the fill exactly only
+                                          when the buffer is full, so it reads FILL
+                                          only then (channel 3 in ``ring``).
+FC-1200 input FIFO write pointer reset    Every word leaves the FIFO four reads
+to 4 (channels 0 and 2, control logic)    late, behind four stale words, and the
+                                          output is otherwise unchanged. The
+                                          specification gives no latency from lane
+                                          to client.
+========================================  ==========================================
 
 Known weaknesses:
 
-* The bench takes 98 s in all, above the 40 s guidance for it. The runs have not
-  been shortened yet.
 * ``resets_all`` starts from running traffic, not from a random start state.
-* Mutants were still running at commit 2249591. Coverage and gate-level simulation
-  have not been run.
+* The bonded justification counters and REALIGN_COUNT are checked against lower
+  bounds, not exact counts.
+* The reads cut by a core reset and the release of lane 3 with its FAS word on the
+  pins depend on exact ring and lane timing. They must be aimed again when the
+  node's delay or the lane timing changes.
+* Lanes lock at 1 ns (900 ps in ``stress``), outside the lane clock range of 334.7
+  to 346.8 MHz. Only ``workload``, ``stm64_jc``, ``bonded_b``, ``bonded_c``,
+  ``resets_alone`` and ``rate_loop`` then move to rates inside the range.
+* Gate-level simulation has not been run.
 
-Besides the testbench, project scripts cover the scan shift simulation through all
-chains, a short four-state simulation in which no control output is unknown after
-reset, the per-bus Gray pointer report, the clock script and the east-edge hold
-check. None of them has a recorded result yet, and the east-edge hold check is not
-written.
+The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
+in Icarus. Every reset is held for its minimum length from the first clock edge.
+From the release of the last one, every channel output, both ring outputs and
+``scan_out`` must be free of x and z at each core and ring clock edge, through
+configuration, 64 words on every channel, and a core, a lane and a ring reset
+alone. It passed at commits 5f676e0 and f2e79e5. On a scratch copy without the
+reset of the client buffer's output data it failed, as it should::
+
+    FOUR-STATE FAIL: chan0_data is xxxxxxxx at 79.776 ns
+
+The scan shift simulation (``make scan-check``) passed through every chain of the
+r03 placed netlist, and run r03 records the figures of the clock script
+(``make clock-report``). The Gray pointer report is given under Crossings. The
+east-edge hold check is not written.
 
 RTL freeze
 ----------
