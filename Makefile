@@ -13,7 +13,7 @@ STAMPS := $(WORK)/stamps
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 MACROS := fakeregfile_32x46 fakeram7_256x32 fakeram_256x64
-SDC := constraints/cbr_demap_func.sdc constraints/cbr_demap_shift.sdc
+SDC := constraints/cbr_demap_flow.sdc constraints/cbr_demap_func.sdc constraints/cbr_demap_shift.sdc
 
 # The platform sets its own list, so the flop without a scan twin is barred here.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -208,3 +208,17 @@ utilization: $(REPORT_BUILT_BY)
 bump-sources: floorplan
 	openroad -no_splash -exit -threads 1 -python flow/bump_sources.py --odb $(RESULTS)/2_floorplan.odb \
 		--toml signoff/cbr_demap.bumps.toml
+
+# SIGN-OFF
+
+# Builds the design to GDS from the sources, runs the whole sign-off and then each project report on the final database.
+# Every step runs to its end, and the target fails if any failed.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/cbr_demap.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	for target in gray-report slvt-share utilization clock-report scan-check four-state; do \
+		$(MAKE) --no-print-directory $$target REPORT_STAGE=6_final CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted \
+			SCAN_STAGE=6_final || status=1; \
+	done; \
+	exit $$status

@@ -143,6 +143,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
+      "constraints/cbr_demap_flow.sdc",
       "constraints/cbr_demap_func.sdc"
     ]
   },

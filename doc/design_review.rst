@@ -49,11 +49,12 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
                                                       lane, 32 core and 16 ring cycles.  power-up (pass at
                                                                                          f2e79e5). A random start
                                                                                          state is planned.
-R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    planned: sign-off timing
-     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  of ``shift`` at SS and FF
-     through an ICG with SE at 1, so 4,400            a timed input (2.0 ns) in the      in a later flow run, and
-     gated flops get no repair in the                 flow and in sign-off.              the scan shift simulation
-     flow.
+R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    flow run r05: shift setup
+     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  +160 ps and hold -29.8 ps
+     through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      (SS, reset synchronizer
+     gated flops get no repair in the                 shift mode and one core period     first stages only) after
+     flow.                                            in the flow.                       the tree; sign-off timing
+                                                                                         of ``shift`` is planned
 R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
      after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      (pass)
      synchronized reset loses the header              packet that starts in the first

@@ -73,7 +73,9 @@ Clock (SDC name = port)         Period                 Source             Conten
 * In ``shift`` all six clock pins run at 5.0 ns. Only ``scan_mode`` = 1 is set by
   case analysis. ``scan_en`` stays a timed input (2.0 ns) so that the clock gates,
   whose test enable it drives, pass clocks in the timer and the chains get hold
-  repair. In ``func`` both pins are 0.
+  repair. In ``func`` both pins are 0. The flow reads constraints of its own that
+  leave ``scan_en`` free with one core period, so that it gets a buffer tree (610
+  buffers, seven levels in run r05) and the shift paths get repair.
 * Setup is timed at the kit's SS corner (0.63 V, 100 C) and hold at SS and FF. OCV
   is 5% on cells and nets and 10% on the SRAMs, whose views are typical only.
 * Crossings are not cut with clock groups. Each crossing gets ``set_max_delay

@@ -15,6 +15,12 @@ if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global
     utl::error FLW 934 "$::env(CLOCK_ODB) holds no global routes."
   }
   estimate_parasitics -global_routing
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "extracted"} {
+  # The kit's extraction rules have one corner, which every corner reads.
+  if {![design_is_routed]} {
+    utl::error FLW 935 "$::env(CLOCK_ODB) holds no detailed routes."
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

@@ -6,7 +6,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
 
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_DIR)/constraints/cbr_demap_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/cbr_demap_flow.sdc
 
 # MACROS
 
@@ -58,8 +58,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TIMING_SDC = $(PROJECT_DIR)/constraints/cbr_demap_func.sdc
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export TIMING_SDC = $(PROJECT_DIR)/constraints/cbr_demap_flow.sdc
+# The core clock tree is built by the hook, from the first of these buffers and SLVT buffers of its own. The lane and
+# ring trees come from the tree builder.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING

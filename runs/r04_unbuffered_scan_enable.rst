@@ -39,11 +39,11 @@ sign-off modes still hold it as before. Antenna repair is off, because the techn
 antenna rules.
 
 ======================================  =========================  =========================
-figure                                  r04 (scan_en unbuffered)   r05 (scan_en buffered)
+figure                                  r04 (scan_en unbuffered)   r06 (scan_en buffered)
 ======================================  =========================  =========================
 global routing                          32 min                     36 s
 hold misses after global routing        3,973 (r03's tree)         301
-detailed routing, first iteration       30% after 25 min           see r05
+detailed routing, first iteration       30% after 25 min           see r06
 ======================================  =========================  =========================
 
 Not checked: no routed database was written, so r04 has no DRC, timing or sign-off figures.
