@@ -12,5 +12,5 @@ r01    ed0abe0   detailed placement     -8.8        -14.7       n/a     n/a     
 r02    49fd5c9   detailed placement     +75.1       0.0         n/a     n/a       n/a    84,515 / 39,876 core           r02_fc_shrink.rst
 r03    fcb462a   clock tree             +2.7        0.0         +12.2   0         n/a    98,241 / 39,876 core           r03_scan_and_clock_tree.rst
 r04    fcb462a   detailed route, cut    n/a         n/a         n/a     0         n/a    98,241 / 39,876 core           r04_unbuffered_scan_enable.rst
-r05    see rec.  clock tree             +5.9        0.0         +10.3   n/a       n/a    39,876 core                    r05_flow_constraints.rst
+r05    fc40672   clock tree             +5.9        0.0         +10.3   n/a       n/a    39,876 core                    r05_flow_constraints.rst
 =====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================

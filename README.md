@@ -4,31 +4,35 @@
 
 <img src="runs/r02_placed.png" alt="placed layout, run r02" width="240">
 
-The design is **not signed off**. It has been placed (run r02) and taken through a first clock tree and global route (run r03), not yet detail-routed.
+The design is **not signed off**. It has been placed and taken through the clock tree with the flow's own constraints (run r05), and a routing run of an earlier state of that flow is in detailed routing (run r06). No routed database, GDS or whole sign-off run exists yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +75.1 ps at detailed placement (slow corner, ideal clock) | r02, 49fd5c9 |
+| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +5.9 ps after the clock tree (slow corner, placement parasitics); the core reset pin misses its 500 ps bound by 9.8 ps | r05, fc40672 |
 | lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.5 ns at detailed placement | r02, 49fd5c9 |
-| hold, both corners | clean | core +23.5 ps slow, +12.2 ps fast after the clock tree (placement parasitics) | r03, fcb462a |
+| hold, func | clean at SS and FF | +19.9 ps SS, +10.3 ps FF after the clock tree | r05, fc40672 |
+| shift mode | clean at SS and FF | setup +160 ps; hold -29.8 ps SS, -19.8 ps FF on the reset synchronizers' first stages (missed) | r05, fc40672 |
 | core insertion delay, skew | at most 350 ps, 80 ps | 376 to 458 ps, 81 ps at the slow corner (missed) | r03, fcb462a |
 | lane insertion delay, skew | at most 350 ps, 80 ps | 141 to 169 ps, 13 to 20 ps at the slow corner | r03, fcb462a |
-| Gray pointer buses | 500 ps, 200 ps spread | bounded by constraint; own report not written yet | |
-| SLVT share | at most 25% of cells | 13.3% at synthesis | r01, ed0abe0 |
-| static IR drop | at most 3% per rail | not run | |
-| size | about 52,000 placed instances (estimate), ceiling 104,000 | 84,515 instances | r02, 49fd5c9 |
-| throughput | bench_accept_pct at least 30.5 | 30.82 | bench, 2249591 |
-| testbench | every run passes | 11 of 11 runs pass under signoff | bench, 2249591 |
+| Gray pointer buses | 500 ps, 200 ps spread | worst 171.7 ps, spread 51.4 ps at SS (placement parasitics; `make gray-report`) | r03 tree, fcb462a |
+| SLVT share | at most 25% of cells | 7.4% of logic cells after the clock tree (`make slvt-share`) | r03 tree, fcb462a |
+| starting utilization | 53% | 52.9% at placement (`make utilization`) | r03, fcb462a |
+| static IR drop | at most 3% per rail | not run; feed points from the bump pads are in `signoff/cbr_demap.bumps.toml` | |
+| size | about 52,000 placed instances (estimate), ceiling 104,000 | 84,515 at placement, 98,492 after the clock tree | r02, r06 |
+| throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
+| testbench | every run passes, all runs under 40 s | 11 of 11 runs pass, 26.5 s of simulation | bench, f2e79e5 |
+| coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, f2e79e5 |
+| mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | mutants, f2e79e5 |
 
 The design is 1.6 times the size estimate because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench, constraints for the func and shift modes, the flow through detailed placement with its CI checks, and 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03).
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (the sign-off crossings check passed on the r03 tree, 283 crossings), feed points from the bump pads, the flow through the clock tree with its CI checks, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03), a buffered scan enable (run r05), and the project reports for Gray pointers, SLVT share and utilization, each seen failing once on a bad input.
 
-Open: clock trees within the caps (run r03 measured 376 to 458 ps of core insertion and 81 ps of skew at the slow corner), routing and GDS, the whole sign-off run in both modes at both corners, coverage, mutants, gate-level simulation, power and IR, the Gray pointer and clock reports, and RTL freeze. The bench takes 98 s in total, above the 40 s that gate-level and mutant runs want. The mutant check stops at its baseline: on the RTL as Yosys reads it, from a random start, the workload run sees a step code of 01 on channel 1 before reading has started (listed in `signoff/pending`); the source RTL passes all 11 runs from random starts. Each open sign-off item will be listed in `signoff/pending` once the whole run has been made.
+Open: the core clock tree within its caps, detailed routing (run r06 had 30,644 router violations after its first iteration), the ECO stage on the routed database (`flow/eco.tcl`, not run yet), GDS, the whole sign-off run in both modes at both corners, gate-level simulation, power and IR, the east-edge hold check, shift-mode hold on the reset synchronizers, the core reset pin bound, and RTL freeze. The open items of the project's own reports stand in `signoff/pending` under keys without a colon.
 
 ## Tools
 
@@ -38,14 +42,16 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls the same steps one by one.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls the same steps one by one.
 
 ## Building
 
 | command | result |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place` | flow stages, each rerun when its inputs' content changes |
-| `make cts`, `route`, `final` | later stages (not yet tuned) |
+| `make cts`, `route`, `eco`, `final` | later stages, to GDS |
+| `make signoff` | everything to GDS, then the whole sign-off run and the project reports |
+| `make gray-report`, `slvt-share`, `utilization`, `clock-report`, `scan-check`, `four-state` | the project's own reports |
 | `make picture` | layout picture of the placed design |
 | `python3 -m model.make_cases` | regenerates `tests/cases/` |
 
