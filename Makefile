@@ -80,7 +80,7 @@ cts: place
 		--outputs $(RESULTS)/4_cts.odb -- $(ORFS) do-cts
 
 route: cts
-	$(STAGE) route --stamp $(STAMPS)/route --inputs $(STAMPS)/cts $(FLOW_FILES) \
+	$(STAGE) route --stamp $(STAMPS)/route --inputs $(STAMPS)/cts $(FLOW_FILES) flow/global_route_pre.tcl \
 		--outputs $(RESULTS)/5_3_fillcell.odb -- $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The last setup and hold misses are repaired on the routed database, with extracted parasitics.

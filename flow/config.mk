@@ -68,6 +68,7 @@ export HOLD_SLACK_MARGIN = 15
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 # The technology LEF has no antenna rules, so antenna repair can find nothing, and at this size it took over ten
 # minutes to do so.
 export SKIP_ANTENNA_REPAIR = 1

@@ -5,12 +5,13 @@ One row per flow run. WNS and TNS are setup at the slow corner for core_clk (the
 have over 1.4 ns of slack in every run so far). Hold, overflow and DRC are blank until a run
 reaches the clock tree and routing.
 
-=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
-run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC    instances / area (um2)         record
-=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
-r01    ed0abe0   detailed placement     -8.8        -14.7       n/a     n/a       n/a    125,293 / 50,386 core          r01_first_placement.rst
-r02    49fd5c9   detailed placement     +75.1       0.0         n/a     n/a       n/a    84,515 / 39,876 core           r02_fc_shrink.rst
-r03    fcb462a   clock tree             +2.7        0.0         +12.2   0         n/a    98,241 / 39,876 core           r03_scan_and_clock_tree.rst
-r04    fcb462a   detailed route, cut    n/a         n/a         n/a     0         n/a    98,241 / 39,876 core           r04_unbuffered_scan_enable.rst
-r05    fc40672   clock tree             +5.9        0.0         +10.3   n/a       n/a    39,876 core                    r05_flow_constraints.rst
-=====  ========  =====================  ==========  ==========  ======  ========  =====  =============================  =======================
+=====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
+run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
+=====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
+r01    ed0abe0   detailed placement     -8.8        -14.7       n/a     n/a       n/a     125,293 / 50,386 core          r01_first_placement.rst
+r02    49fd5c9   detailed placement     +75.1       0.0         n/a     n/a       n/a     84,515 / 39,876 core           r02_fc_shrink.rst
+r03    fcb462a   clock tree             +2.7        0.0         +12.2   0         n/a     98,241 / 39,876 core           r03_scan_and_clock_tree.rst
+r04    fcb462a   detailed route, cut    n/a         n/a         n/a     0         n/a     98,241 / 39,876 core           r04_unbuffered_scan_enable.rst
+r05    fc40672   clock tree             +5.9        0.0         +10.3   n/a       n/a     39,876 core                    r05_flow_constraints.rst
+r06    5f676e0   detailed route, open   -16.8       -16.8       +15.0   0         30,644  98,492 / 39,876 core           r06_first_detailed_route.rst
+=====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
