@@ -221,7 +221,7 @@ if len(scan_in) != CHAINS or len(scan_out) != CHAINS:
 scan_enable = block.findBTerm("scan_en")
 
 
-def driven_from_port(iterm, port_net, depth=6):
+def driven_from_port(iterm, port_net, depth=16):
     net = iterm.getNet()
     for _ in range(depth):
         if net is None:
