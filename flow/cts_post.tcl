@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 
 # SRAM CLOCK BUFFERS
 
-# Each SRAM clock pin gets a copy of the leaf buffer of the flop nearest to the pin, fed from the same net and placed
-# at that flop, so that the macro sees the same buffer depth as the flops. No rows run beside some of the macros.
+# The core SRAM pins have their buffers from the hook before the tree. Each lane SRAM clock pin gets a copy of the leaf
+# buffer of the flop nearest to the pin, fed from the same net and placed at that flop, so that the macro sees the
+# same buffer depth as the flops. No rows run beside some of the macros.
 set count 0
 foreach {iterm net} $::sram_clock_pins {
   set macro [$iterm getInst]
