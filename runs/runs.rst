@@ -14,5 +14,5 @@ r03    fcb462a   clock tree             +2.7        0.0         +12.2   0       
 r04    fcb462a   detailed route, cut    n/a         n/a         n/a     0         n/a     98,241 / 39,876 core           r04_unbuffered_scan_enable.rst
 r05    fc40672   clock tree             +5.9        0.0         +10.3   n/a       n/a     39,876 core                    r05_flow_constraints.rst
 r06    5f676e0   detailed route, open   -16.8       -16.8       +15.0   0         30,644  98,492 / 39,876 core           r06_first_detailed_route.rst
-r07    see rec.  global route           +10.8       0.0         +12.7   0         n/a     39,876 core                    r07_core_clock_trunk.rst
+r07    d796adf   global route           +10.8       0.0         +12.7   0         n/a     39,876 core                    r07_core_clock_trunk.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

@@ -14,7 +14,7 @@ The design is **not signed off**. It has been placed and taken through the clock
 | lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.5 ns at detailed placement | r02, 49fd5c9 |
 | hold, func | clean at SS and FF | +19.9 ps SS, +10.3 ps FF after the clock tree | r05, fc40672 |
 | shift mode | clean at SS and FF | setup +160 ps; hold -29.8 ps SS, -19.8 ps FF on the reset synchronizers' first stages (missed) | r05, fc40672 |
-| core insertion delay, skew | at most 350 ps, 80 ps | 376 to 458 ps, 81 ps at the slow corner (missed) | r03, fcb462a |
+| core insertion delay, skew | at most 350 ps, 80 ps | 271 to 301 ps, 30 ps at the slow corner after the tree; 282 to 317 ps, 35 ps at global route (functional constraints, not yet routed in detail) | r07, d796adf |
 | lane insertion delay, skew | at most 350 ps, 80 ps | 141 to 169 ps, 13 to 20 ps at the slow corner | r03, fcb462a |
 | Gray pointer buses | 500 ps, 200 ps spread | worst 171.7 ps, spread 51.4 ps at SS (placement parasitics; `make gray-report`) | r03 tree, fcb462a |
 | SLVT share | at most 25% of cells | 7.4% of logic cells after the clock tree (`make slvt-share`) | r03 tree, fcb462a |
@@ -32,7 +32,7 @@ The design is 1.6 times the size estimate because the estimate left out the FC-1
 
 Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (the sign-off crossings check passed on the r03 tree, 283 crossings), feed points from the bump pads, the flow through the clock tree with its CI checks, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03), a buffered scan enable (run r05), and the project reports for Gray pointers, SLVT share and utilization, each seen failing once on a bad input.
 
-Open: the core clock tree within its caps, detailed routing (run r06 had 30,644 router violations after its first iteration), the ECO stage on the routed database (`flow/eco.tcl`, not run yet), GDS, the whole sign-off run in both modes at both corners, gate-level simulation, power and IR, the east-edge hold check, shift-mode hold on the reset synchronizers, the core reset pin bound, and RTL freeze. The open items of the project's own reports stand in `signoff/pending` under keys without a colon.
+Open: the core clock tree of r07 in a routed run with the flow constraints, detailed routing (run r06 had 30,644 router violations after its first iteration), the ECO stage on the routed database (`flow/eco.tcl`, not run yet), GDS, the whole sign-off run in both modes at both corners, gate-level simulation, power and IR, the east-edge hold check, shift-mode hold on the reset synchronizers, the core reset pin bound, and RTL freeze. The open items of the project's own reports stand in `signoff/pending` under keys without a colon.
 
 ## Tools
 
