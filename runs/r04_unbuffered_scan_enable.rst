@@ -46,4 +46,5 @@ hold misses after global routing        3,973 (r03's tree)         301
 detailed routing, first iteration       30% after 25 min           see r06
 ======================================  =========================  =========================
 
-Not checked: no routed database was written, so r04 has no DRC, timing or sign-off figures.
+Not checked: no routed database was written, so r04 has no DRC, timing or sign-off figures and no
+layout picture of its own; its cells stand as in the r03 picture (``r03_cts.png``).

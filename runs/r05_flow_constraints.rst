@@ -8,6 +8,11 @@ launched on the core clock with one core period. The placement hook also repairs
 ``scan_mode`` nets with their case analysis lifted for the moment. It decided that the flow keeps
 its own constraint file.
 
+.. figure:: r05_layout.png
+   :width: 240
+
+   Cells and macros of the clock tree database.
+
 Results
 -------
 

@@ -7,6 +7,11 @@ Global routing ran with its timing repair and without antenna repair, with eight
 detailed router then ran with eight threads. At the time of this record it is still in detailed
 routing, so no routed database, GDS or sign-off figure exists yet.
 
+.. figure:: r06_layout.png
+   :width: 240
+
+   Cells and macros of the global-routed database that the router started from (wires not drawn).
+
 Global route
 ------------
 

@@ -6,6 +6,11 @@ grouped by clock gate, read the functional constraints as r03 did, and went on t
 routing with four threads. The lane and ring trees still come from the tree builder. It
 decided that the hook builds the core tree.
 
+.. figure:: r07_layout.png
+   :width: 240
+
+   Cells and macros of the clock tree database with the new core tree.
+
 The stock tree put the 372 clock gates on a tree of their own, five buffers deep, with the gates
 a median 22 um from their registers, and padded the free registers to ten levels. The hook now
 gives every register the same depth: a buffer at the pin, a trunk to the core centre, an H to

@@ -2,7 +2,7 @@
 
 `cbr_demap` is one slice of an OTN mapper chip: a four-lane constant-bit-rate client demapper. It takes four backplane lanes of 32-bit words (OTU2 with STM-64, OTU2e with FC-1200, or one OTU3 with STM-256 striped over all four lanes), frames and descrambles each lane on its own recovered clock, deskews bonded lanes, demaps each ODU and delivers each client on the east edge with a phase-interpolator step code. A register ring on the north edge configures it. It is built in ASAP7 with OpenROAD-flow-scripts for a 1.125 GHz core clock, with 16 SRAM macros.
 
-<img src="runs/r02_placed.png" alt="placed layout, run r02" width="240">
+<img src="runs/r07_layout.png" alt="clock tree database, run r07" width="240">
 
 The design is **not signed off**. It has been placed and taken through the clock tree with the flow's own constraints (run r05), and a routing run of an earlier state of that flow is in detailed routing (run r06). No routed database, GDS or whole sign-off run exists yet.
 
