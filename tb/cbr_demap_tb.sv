@@ -840,6 +840,14 @@ module cbr_demap_tb;
       $display("REALIGN_COUNT %0d", value);
   endtask
 
+  // Frame record of the channel's own lane at which its output started, or -1.
+  function automatic int start_record(input int channel);
+    start_record = -1;
+    for (int record = 0; record < record_count[channel]; record++)
+      if (record_payload_bit[channel][record] == start_position[channel])
+        start_record = record;
+  endfunction
+
   // Justification events of the frames that the channel demapped, from the
   // frame at which its output started to the frames already driven.
   int slow_lane_events [3] = '{0, 0, 0};
@@ -856,10 +864,7 @@ module cbr_demap_tb;
     string      names [3];
 
     lane = channel;
-    first = -1;
-    for (int record = 0; record < record_count[lane]; record++)
-      if (record_payload_bit[lane][record] == start_position[channel])
-        first = record;
+    first = start_record(channel);
     if (first < 0)
       fail($sformatf("channel %0d: start bit %0d is no frame start of lane %0d", channel, start_position[channel], lane));
 
@@ -1556,10 +1561,7 @@ module cbr_demap_tb;
     logic [7:0] value;
 
     lane = channel;
-    first = -1;
-    for (int record = 0; record < record_count[lane]; record++)
-      if (record_payload_bit[lane][record] == start_position[channel])
-        first = record;
+    first = start_record(channel);
     if (first < 0)
       fail($sformatf("channel %0d: start bit %0d is no frame start of lane %0d", channel, start_position[channel], lane));
     last = first;
@@ -1597,10 +1599,7 @@ module cbr_demap_tb;
     realtime    stop_time;
 
     // the window reads 0 until the channel has completed a frame
-    first = -1;
-    for (int record = 0; record < record_count[0]; record++)
-      if (record_payload_bit[0][record] == start_position[0])
-        first = record;
+    first = start_record(0);
     if (first < 0 || first + 1 >= record_count[0])
       fail("channel 0 did not start at a frame of lane 0");
     wait (lane_index[0] >= record_word[0][first + 1] + 200);
