@@ -32,3 +32,15 @@ set_max_delay [expr {$period + [mean_clock_arrival core_clk slow]}] -ignore_cloc
 # Scan mode stays at 0 from the functional constraints. It only selects the reset pins in place of the synchronizers,
 # and freeing it would put the 500 ps pin-to-synchronizer bounds on the whole reset fan-out. Shift mode gives those
 # paths a 5 ns period, and sign-off times them there. The flow buffers its nets after global placement.
+
+# RESET PINS
+
+# Shift mode times hold from the reset pins into the synchronizers' first stages, launched at the mean clock arrival,
+# and those paths are short enough to miss it. The functional constraints declare them asynchronous, so the flow would
+# repair nothing there. The flow takes the shift mode view instead, with the 500 ps bound counted from the same arrival.
+foreach {port clock} {lane0_rst_n lane0_clk lane1_rst_n lane1_clk lane2_rst_n lane2_clk lane3_rst_n lane3_clk core_rst_n core_clk} {
+  unset_input_delay [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $port]
+  unset_path_exceptions -hold -from [get_ports $port]
+  set_max_delay [expr {500 + [mean_clock_arrival $clock slow]}] -ignore_clock_latency -from [get_ports $port]
+}

@@ -81,12 +81,13 @@ foreach {clock chains} {lane0_clk 0 lane1_clk 1 lane2_clk 2 lane3_clk 3 ring_clk
 # RESETS
 
 # The lane and core resets are asynchronous at the pins and enter through a two-flop synchronizer. Each pin is given
-# a zero delay on its own clock so that the first stage counts as constrained, and the bound then keeps the pin to
-# first stage wire short. Hold has no meaning for an asynchronous pin.
+# a zero delay on its own clock so that the first stage counts as constrained. The delay counts from the clock edge at
+# the clock pin, not from the mean arrival of the tree, so that the bound covers the wire from the pin to the first
+# stage alone. Hold has no meaning for an asynchronous pin.
 foreach lane {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival lane${lane}_clk] 0 [get_ports lane${lane}_rst_n]
+  set_input_delay -clock lane${lane}_clk 0 [get_ports lane${lane}_rst_n]
 }
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 
 # Lane 0 reset pin into its synchronizer.
 set_max_delay 500 -ignore_clock_latency -from [get_ports lane0_rst_n]

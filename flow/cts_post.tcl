@@ -77,4 +77,7 @@ read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Hold buffers from the repair come without supply connections.
+global_connect
 check_placement -verbose
