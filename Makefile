@@ -222,3 +222,26 @@ signoff: final
 			SCAN_STAGE=6_final || status=1; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+
+# Views of the database that REPORT_STAGE names, the final one by default. Each timing model is written in a session
+# that loads its own corner alone.
+HANDOFF := $(WORK)/handoff
+HANDOFF_VIEWS := cbr_demap.gds cbr_demap.lef cbr_demap.v cbr_demap.spef cbr_demap_slow.lib cbr_demap_fast.lib \
+	cbr_demap_func.sdc cbr_demap_shift.sdc
+
+.PHONY: handoff
+handoff: $(REPORT_BUILT_BY)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=handoff_$$corner CORNERS=$$corner \
+			HANDOFF_ODB=$(RESULTS)/$(REPORT_STAGE).odb HANDOFF_PARASITICS=$(REPORT_PARASITICS) \
+			HANDOFF_SDC=$(abspath constraints/cbr_demap_func.sdc) HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	done
+	cp constraints/cbr_demap_func.sdc constraints/cbr_demap_shift.sdc $(HANDOFF)
+	-cp $(RESULTS)/$(REPORT_STAGE).gds $(HANDOFF)/cbr_demap.gds
+	status=0; for view in $(HANDOFF_VIEWS); do \
+		test -s $(HANDOFF)/$$view || { echo "handoff: $(HANDOFF)/$$view is missing or empty"; status=1; }; \
+	done; exit $$status

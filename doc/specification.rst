@@ -805,3 +805,65 @@ RTL freeze
 RTL freeze has not been declared yet. ``CHANNEL_WIDTH`` is chosen as 32, and the
 r02 outline (core 157.79 um x 252.72 um) is the one that we expect to fix. At freeze
 the outline joins the block's limits, and coverage joins the checks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes from the block into
+``build/cbr_demap/handoff``. It reads the final database (``6_final``) unless
+``REPORT_STAGE`` names another one, and it fails when any view is missing or empty.
+
+========================  ==========================================  ==========================================
+File                      Content                                     How it is made
+========================  ==========================================  ==========================================
+``cbr_demap.gds``         layout                                      copy of the flow's ``6_final.gds``
+``cbr_demap.lef``         abstract with the outline, the signal pins  ``write_abstract_lef
+                          on M4 and M5, the supply pins on M9, and    -bloat_occupied_layers``
+                          M1 to M9 blocked over the whole block
+``cbr_demap.v``           netlist without taps, fillers and decaps    ``write_verilog -remove_cells``
+``cbr_demap.spef``        parasitics of every net                     ``extract_parasitics`` with the kit's
+                                                                      extraction rules, then ``write_spef``
+``cbr_demap_slow.lib``    timing model at SS, 0.63 V, 100 C           ``write_timing_model`` in ``func`` mode,
+                          (library ``cbr_demap_slow``)                slow corner loaded alone
+``cbr_demap_fast.lib``    timing model at FF, 0.77 V, 0 C             ``write_timing_model`` in ``func`` mode,
+                          (library ``cbr_demap_fast``)                fast corner loaded alone
+``cbr_demap_func.sdc``    functional constraints                      copy of ``constraints/``
+``cbr_demap_shift.sdc``   scan shift constraints                      copy of ``constraints/``
+========================  ==========================================  ==========================================
+
+Each timing model is written in an OpenROAD session that loads one corner, because
+with both corners loaded the fast model takes the slow clock-to-output and hides
+hold misses at the top. The session reads the functional constraints, propagates
+the clocks and extracts the parasitics of the routed database. Each clock pin then
+carries its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. Each data input has setup and hold arcs to its clock, and each output a
+clock-to-output arc as a table over the load. An earlier stage is read with the
+estimated parasitics of the other reports and gives no SPEF, so the target fails
+there.
+
+* The driving cells of the functional constraints are left out, because
+  ``write_timing_model`` adds the clock port's driver to every arc. A later
+  ``set_input_transition`` or ``set_drive`` does not replace a driving cell in
+  OpenSTA, so the script reads a copy of the constraints without that line.
+* The arcs carry the derates of the sign-off constraints (5% on cells and nets, 10%
+  on the SRAMs), so the top must not derate the model's arcs again.
+* ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` mode and have no arcs.
+  The lane and core reset pins have setup arcs only, since their hold paths are
+  false. No model is written for shift mode.
+* ``VDD`` and ``VSS`` appear in the models as plain inputs without arcs, because
+  ``write_timing_model`` writes no supply pins.
+* The constraint copies source the port budget procedures of the sign-off
+  installation, as the originals do.
+
+No final database exists yet, so no view has been made from one. We ran the target
+with four threads on two earlier databases:
+
+* On the routed database of run r06 (``make handoff REPORT_STAGE=5_3_fillcell``) it
+  wrote every view except the GDS in 7 min 18 s, and then failed, as it should,
+  because that stage has no GDS. Leaving out the driving cells lowered the
+  ``core_clk`` insertion delay of the slow model by 9 to 10 ps (``max_clock_tree_path``
+  284.7 to 274.3 ps on the rising edge) and every clock-to-output by 10 ps.
+* On the clock tree database of run r08 (``REPORT_STAGE=4_cts``, placement
+  parasitics) it wrote both models, the abstract and the netlist in 5 min 29 s, and
+  failed on the missing SPEF and GDS. The ``core_clk`` insertion delay there is 255
+  to 293 ps in the slow model and 169 to 201 ps in the fast model (rising edge).

@@ -20,7 +20,10 @@ if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global
   if {![design_is_routed]} {
     utl::error FLW 935 "$::env(CLOCK_ODB) holds no detailed routes."
   }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
+  read_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
 } else {
   estimate_parasitics -placement
 }
