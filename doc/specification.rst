@@ -796,15 +796,24 @@ reset of the client buffer's output data it failed, as it should::
 
 The scan shift simulation (``make scan-check``) passed through every chain of the
 r03 placed netlist, and run r03 records the figures of the clock script
-(``make clock-report``). The Gray pointer report is given under Crossings. The
-east-edge hold check is not written.
+(``make clock-report``). The Gray pointer report is given under Crossings.
+
+The east-edge hold case of the design review (S3) is covered by sign-off's own port
+timing. The output delay of ``chan*`` counts from the mean core clock arrival at the
+output registers at each corner, for setup and for hold, which is the capture of the
+client PHY with a clock delayed by the balanced latency. The sign-off items are
+``output_hold/func/ss`` and ``output_hold/func/ff`` with the setup items beside them,
+so no project script repeats them.
 
 RTL freeze
 ----------
 
-RTL freeze has not been declared yet. ``CHANNEL_WIDTH`` is chosen as 32, and the
-r02 outline (core 157.79 um x 252.72 um) is the one that we expect to fix. At freeze
-the outline joins the block's limits, and coverage joins the checks.
+RTL freeze is declared on the RTL of commit 5f676e0, which no later run has asked to
+change. ``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
+254.88 um with the core 1.08 um inside (157.68 um x 252.72 um, four stripes of
+63.18 um), which is what the sizing rule above gives for the frozen netlist. Run r08
+placed it at 53.1% utilization. ``floorplan.py`` now holds these figures and prints
+a note when a netlist would want another width. Coverage runs in CI.
 
 Hand-off views
 --------------

@@ -91,9 +91,16 @@ if len(macros) != 16:
 
 # OUTLINE
 
+# The outline was fixed at RTL freeze. It is the one that this rule gives for the frozen netlist, which has
+# 53% of the core in cells and macros, and a netlist that would want another outline is reported.
+FROZEN_WIDTH = 157.68
+FROZEN_STRIPE = 63.18
 core_area = (cell_area + macro_area) / UTILIZATION
-width = floor_to(math.sqrt(core_area / ASPECT), SITE_WIDTH)
-stripe = snap(width * ASPECT / 4, ROW_HEIGHT)
+wanted = floor_to(math.sqrt(core_area / ASPECT), SITE_WIDTH)
+if abs(wanted - FROZEN_WIDTH) > SITE_WIDTH / 2:
+    print(f"floorplan: this netlist wants a core {wanted} um wide, and the frozen outline is {FROZEN_WIDTH} um")
+width = FROZEN_WIDTH
+stripe = FROZEN_STRIPE
 height = round(4 * stripe, 4)
 
 # MACRO ASSIGNMENT

@@ -33,5 +33,12 @@ add_pdn_stripe -grid client_banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.
 add_pdn_connect -grid client_banks -layers {M4 M5}
 add_pdn_connect -grid client_banks -layers {M5 M6}
 
-define_pdn_grid -name other_macros -voltage_domains CORE -macro -cells {fakeregfile_32x46 fakeram7_256x32} -halo {2 2 2 2}
-add_pdn_connect -grid other_macros -layers {M4 M5}
+# The elastic buffer register files are 6 um wide, so the core M5 pitch left one via to their M4 rails and 25 mV of
+# drop at the pins (r06 sign-off). They take M5 stripes of their own at the client bank pitch.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2 2 2 2}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+define_pdn_grid -name deskew_macros -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {2 2 2 2}
+add_pdn_connect -grid deskew_macros -layers {M4 M5}

@@ -3,9 +3,9 @@ Run r06: first detailed route
 
 This run routed the clock tree database of an earlier state of the r05 flow: the same RTL
 (commit 5f676e0) and flow constraints, without the ``scan_mode`` repair in the placement hook.
-Global routing ran with its timing repair and without antenna repair, with eight threads; the
-detailed router then ran with eight threads. At the time of this record it is still in detailed
-routing, so no routed database, GDS or sign-off figure exists yet.
+Global routing ran with its timing repair and without antenna repair, with eight threads, and
+the detailed router then ran with eight threads. The router finished, and the routed database
+was later taken through the final stage and part of the sign-off run (below).
 
 .. figure:: r06_layout.png
    :width: 240
@@ -52,5 +52,61 @@ Fix for the next run
 0.45 on M3 and 0.15 on M4 to M7, in place of the platform's even 0.25, so that global routes
 climb to the empty layers. It has not been run yet.
 
-Not checked: the router's later passes, DRC, timing with extracted parasitics, the ECO stage and
-every sign-off check.
+Router passes
+-------------
+
+The router converged to no violation after 4 h 43 min (7.5 cores busy on average, 35 GB at
+its peak)::
+
+    pass     violations   minutes
+    0        30,644       67
+    1         3,324      100
+    2         2,163       64
+    3            48       30
+    4             1        3
+    last          0
+
+Final stage and sign-off on the routed database
+-----------------------------------------------
+
+The routed database was copied and taken through ``make final`` at commit 4f3c14e (no ECO
+stage, since the ECO script was not ready), which wrote the GDS in 10 minutes. A whole
+``signoff run`` was then started on it beside the detailed router of r08 and was stopped by the
+kernel's out-of-memory killer after equiv. A second run with
+``--only routing,macros,power,ir,drc,lvs`` gave::
+
+    PASS  macros       15 of 15 items passed
+    ERROR routing      4 of 5 items passed
+            error rules: openroad exited with -9 (killed for memory beside r08's router)
+    PASS  lvs          7 of 7 items passed
+    PASS  power        8 of 8 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 84 of the die's 416 windows
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 7.065 % (at most 3), 49.5 mV at g_lane[2].u_ebuf.u_ram.u_macro
+            fail drop/VSS: 5.2966 % (at most 3), 37.1 mV at g_lane[2].u_ebuf.u_ram.u_macro
+    figures: wire_length_um=5.3645e+05 power_mw=118.8
+
+The first run had passed lock, size, placement, structure, design, bench, grid, coverage and
+equiv before it was killed.
+
+The drop is low over most of the block (median 5.9 mV on VDD and 5.0 mV on VSS at the cell
+pins) and high at the four elastic buffer register files on the west edge (48 to 50 mV VDD,
+34 to 37 mV VSS), with about 20 to 25 mV in the logic around them. Each register file is
+6.08 um x 16.8 um with its supply rails on M4, and the core M5 stripes at 5.4 um left 11 vias
+from M4 and 3 from M5 to M6 over each one, so half of the macro's drop is in those few cuts.
+The rest comes from distance. The VDD bumps of the 50 um grid land at x = 50, 100 and 150 um,
+and the pad at x = 50 um covers one 1.6 um M9 strap, so the west 45 um of the block is fed
+through thin straps from one column.
+
+Fixes
+-----
+
+``flow/pdn.tcl`` now gives the register files M5 stripes of their own at the client bank
+pitch (2.7 um) with M5 to M6 vias, which raises the cuts over each to 33 from M4 and 9 to M6
+on a floorplan database. It has not been through a routed run or the IR check yet. The drop of
+the west logic needs wider M8 and M9 straps or a bump grid origin agreed with chip integration,
+and neither is done.
+
+Not checked on this database: routing (killed), the remaining sign-off checks (timing, clocks,
+crossings, gate-level simulation) and the project's reports.
