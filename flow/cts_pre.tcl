@@ -241,8 +241,9 @@ set hub [drive $::wide_buffer [list $south $north] $x [expr {int([$core yMin] + 
 set port [drive $::wide_buffer [list $hub] $x [expr {[$core yMin] + $::dbu}]]
 [lindex $port 2] connect $root
 
-# The trunk and tap nets are routed at double width and spacing.
-create_ndr -name CLOCK_TRUNK -spacing {*2} -width {*2}
+# The trunk and tap nets are routed at double spacing. At double width as well, the router could not meet the
+# rectangle-only rule of M4 and M5 on them and stopped at 142 violations (run r08).
+create_ndr -name CLOCK_TRUNK -spacing {*2}
 foreach point [concat $taps [list $south $north $hub $port]] {
   assign_ndr -ndr CLOCK_TRUNK -net [[output_of $point] getName]
 }

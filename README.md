@@ -49,9 +49,10 @@ This runs the model self-test and case check, `signoff run signoff/cbr_demap.tom
 | command | result |
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place` | flow stages, each rerun when its inputs' content changes |
-| `make cts`, `route`, `eco`, `final` | later stages, to GDS |
+| `make cts`, `route`, `eco`, `final` | later stages, to GDS; `eco` repairs the last setup and hold misses on the routed database with extracted parasitics |
 | `make signoff` | everything to GDS, then the whole sign-off run and the project reports |
 | `make gray-report`, `slvt-share`, `utilization`, `clock-report`, `scan-check`, `four-state` | the project's own reports |
+| `make handoff` | hand-off views of the final database: GDS, LEF abstract, netlist, SPEF, a timing model per corner and the mode constraints |
 | `make picture` | layout picture of the placed design |
 | `python3 -m model.make_cases` | regenerates `tests/cases/` |
 
