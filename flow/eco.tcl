@@ -59,6 +59,11 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports BUFx2_ASAP7_75t_R
+# Slew is repaired first. Sign-off found fast-corner slews over the 320 ps limit on nets that the placement stage had
+# buffered (r06).
+repair_design
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_bare_ports BUFx2_ASAP7_75t_R
 
 # SCAN MODE
 

@@ -88,7 +88,28 @@ kernel's out-of-memory killer after equiv. A second run with
     figures: wire_length_um=5.3645e+05 power_mw=118.8
 
 The first run had passed lock, size, placement, structure, design, bench, grid, coverage and
-equiv before it was killed.
+equiv before it was killed. Once the r08 router had been stopped, a whole run (no ``--only``,
+both modes at SS, TT and FF) went through in 42 minutes::
+
+    SIGNOFF FAIL cbr_demap (not signed off): 25 passed; failed: ir, slack, electrical, record
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 47 pins over; worst _074302_/A1 0.5178 ns (at most 0.32)
+            fail slew/func/FF: 100 pins over; worst _125559_/A1 0.3521 ns (at most 0.32)
+            fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_in[2], ...
+    FAIL  slack        32 of 36 items passed
+            fail setup/func/SS: -0.005773 ns, g_chan[3].u_demap.overhead_bank.request_snap to rd_data[4]
+            fail hold/shift/SS: -0.025009 ns, core_rst_n to u_core_reset.u_sync.stage1$_DFF_P_/D
+            fail hold/shift/TT: -0.021228 ns, hold/shift/FF: -0.02122 ns, same path
+    ERROR record       runs/signoff.csv has no row for cbr_demap
+    figures: synth_cells=81259 core_area_um2=39849 cell_area_um2=15071 power_mw=118.8
+             setup_slack_ns=-0.005773 hold_slack_ns=-0.025009 timed_endpoints=1.1469e+05
+
+Gate-level simulation (22 runs on both netlists), equivalence, the RTL match, crossings,
+clocks, constraints, exceptions, routing, DRC and LVS passed, with IR failing as above. The
+slews over the limit at SS are on the ``scan_mode`` net, which this run's flow did not buffer
+(the placement hook of r05 does), and those at FF on placement buffers with a fanout of 92.
+The eight bare ports are scan ports that the stitch connected straight to flops. The shift
+hold miss is the one that r05 found, which this run's flow constraints never timed.
 
 The drop is low over most of the block (median 5.9 mV on VDD and 5.0 mV on VSS at the cell
 pins) and high at the four elastic buffer register files on the west edge (48 to 50 mV VDD,
@@ -102,11 +123,14 @@ through thin straps from one column.
 Fixes
 -----
 
+The ECO stage now runs ``repair_design`` before its timing repair, and the placement hook and
+the ECO stage give every bare signal port a buffer (``flow/port_buffers.tcl``, twelve ports on
+a copy of this database). The flow constraints time the reset pins' shift-mode hold (r08).
+
 ``flow/pdn.tcl`` now gives the register files M5 stripes of their own at the client bank
 pitch (2.7 um) with M5 to M6 vias, which raises the cuts over each to 33 from M4 and 9 to M6
 on a floorplan database. It has not been through a routed run or the IR check yet. The drop of
 the west logic needs wider M8 and M9 straps or a bump grid origin agreed with chip integration,
 and neither is done.
 
-Not checked on this database: routing (killed), the remaining sign-off checks (timing, clocks,
-crossings, gate-level simulation) and the project's reports.
+Not run on this database: the ECO stage and ``--record``.

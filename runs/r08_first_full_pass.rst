@@ -1,0 +1,93 @@
+Run r08: first full pass to GDS
+===============================
+
+This run built the design from a clean folder with eight threads at commit 4f3c14e: the r07
+core clock tree in the flow, the flow constraints with the reset pin changes, and the
+global-route layer adjustments of r06. It is the first run of the current flow to reach
+detailed routing. The router did not converge, and a second detailed route of the same
+global-routed database, with the trunk rule changed, was still running when this record was
+written.
+
+.. figure:: r08_layout.png
+   :width: 240
+
+   Cells and macros of the clock tree database (wires not drawn).
+
+Placement and clock tree
+------------------------
+
+Synthesis gave 81,259 cells (22,238 flops, 380 clock gates) and the same netlist as the
+earlier runs of this RTL. Detailed placement reached 53.1% of the core with core_clk setup at
+-1.4 ps with ideal clocks.
+
+The hook built the core clock tree with 1,708 buffers. After the tree, the repair found 5,703
+hold misses against the 15 ps margin, nearly all at scan inputs, and inserted 6,951 hold
+buffers (2.4% of the cell area). Earlier tree runs timed the functional constraints, in which
+``scan_en`` is held low and the shift paths are not seen. Setup after the repair was +8.4 ps.
+The clock script on this database (placement parasitics) gave::
+
+    clock      corner  sinks   min_ps   max_ps  skew_ps
+    core_clk   slow    20104    272.6    297.5     25.0
+    core_clk   fast    20104    177.4    203.1     25.8
+    lane1_clk  slow      436    127.9    181.2     53.3
+    ring_clk   slow      410    165.0    190.4     25.4
+
+Global route
+------------
+
+Global routing took 27.5 minutes with its repair and ended with no overflow. The layer
+adjustments moved wire from M2 and M3 to M4 and M5::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              444132        179754           40.47%             0 /  0 /  0
+    M3              784640        358760           45.72%             0 /  0 /  0
+    M4              984535        161482           16.40%             0 /  0 /  0
+    M5             1038503        159381           15.35%             0 /  0 /  0
+    M6              753087         28313            3.76%             0 /  0 /  0
+    M7              814735          3423            0.42%             0 /  0 /  0
+
+The demand on M2 fell from r06's 252,294 to 179,754 and on M3 from 448,918 to 358,760, while
+M4 and M5 rose from 117,083 and 97,430 to 161,482 and 159,381. The repair left setup at
++1.5 ps and inserted 850 hold buffers. With global-route parasitics the core tree measured
+278.5 to 309.0 ps with 30.5 ps of skew at the slow corner, hold +28.9 ps.
+
+Detailed route
+--------------
+
+Pin access took about 15 minutes and the first pass 42 minutes at 30 GB, against r06's 67.
+The passes then fell quickly and stopped falling::
+
+    pass     violations   minutes
+    0        23,743       42
+    1         2,571       41
+    2         1,569       19
+    3           296        8
+    4           232        2
+    5 to 9      154        2 each
+    12          142
+
+All violations left after the fifth pass lay on ten of the twelve core trunk and tap nets,
+which the hook routes under a non-default rule at double width and spacing::
+
+    75  Rect Only      M5  clknet_core_*
+    60  Rect Only      M4  clknet_core_*
+     5  Metal Spacing  M4  clknet_core_* (two against VDD)
+     3  Rect Only      M6  clknet_core_*
+     2  Rect Only      M3  clknet_core_*
+
+The double-width wires meet the rectangle-only rule of M4 and M5 wherever they turn or land on
+a via, and the router could not mend them. It would have gone on to its 64th pass, about two
+more hours, so the run was stopped at pass 12 without a routed database. The stock tree's
+nets, which carry a double-spacing rule only, routed clean in r06.
+
+The rule is now double spacing alone (``flow/cts_pre.tcl``, commit eb2271c). Rather than
+build the tree and global route again, the width of the rule's layers in the global-routed
+database was set back to each layer's default by a one-off script, which left the guides and
+everything else as they were, and the detailed route and fill steps were started again on
+that database.
+
+Not checked
+-----------
+
+The second detailed route, the ECO stage, the final stage and the whole sign-off run of this
+database. The clock figures above use placement and global-route parasitics.
