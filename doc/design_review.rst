@@ -7,11 +7,11 @@ checked against the plan and the kit's files before the plan was fixed. R1 to R1
 come from a first round of three reads (ordinary operation, limits and mode changes,
 budgets) and S1 to S4 from a second read, all of whose cases held.
 
-The testbench runs named below all pass at commit 2249591. The flow runs r01
-(commit ed0abe0) and r02 (commit 49fd5c9) reached detailed placement. Entries marked
-planned have not been run. R6, R10 and R11 wait for later flow runs (sign-off timing
-in ``shift``, IR drop and the clock tree), and the east-edge hold check of S3 is not
-written yet.
+The testbench runs named below pass at the commits given. The flow runs r01 (commit
+ed0abe0) and r02 (commit 49fd5c9) reached detailed placement, r06 (commit 5f676e0)
+was routed and taken through a whole sign-off run, and r08 (commit 4f3c14e) reached
+global routing with the current clock tree. Entries marked planned have not been run.
+R10 is missed on r06 and waits for a routed run with the fixed grid.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
@@ -49,12 +49,14 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
                                                       lane, 32 core and 16 ring cycles.  power-up (pass at
                                                                                          f2e79e5). A random start
                                                                                          state is planned.
-R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    flow run r05: shift setup
-     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  +160 ps and hold -29.8 ps
-     through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      (SS, reset synchronizer
-     gated flops get no repair in the                 shift mode and one core period     first stages only) after
-     flow.                                            in the flow.                       the tree; sign-off timing
-                                                                                         of ``shift`` is planned
+R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    sign-off ``shift`` timing
+     case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  at SS, TT and FF on r06:
+     through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      setup clean, hold -25.0 ps
+     gated flops get no repair in the                 shift mode and one core period     at the core reset
+     flow.                                            in the flow.                       synchronizer (r06 flow did
+                                                                                         not time it; the flow now
+                                                                                         does). Scan shift
+                                                                                         simulation on r03
 R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
      after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      (pass)
      synchronized reset loses the header              packet that starts in the first
@@ -72,16 +74,16 @@ R9   A 135 um stripe with four macros       serious   Columns are sized by conte
      five even 14 um gaps leaves a 15 um              area. In r02 they are 17 um lane,  measured yet.
      demap column, less than its flops                61.84 um demap, 10.01 um between
      alone.                                           the banks and 17 um east.
-R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on the M9     planned: sign-off IR on
-     per bump at 50 um. The SRAMs alone               straps, a power estimate is        the workload's power in a
-     are 1.3 W/mm2 and the block at least             stated, and the grid is finer      later flow run
-     1.9 W/mm2, and the kit's recorded                over the client banks.
-     2.7% at 1.6 W/mm2 scales to over 3%.
-R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     planned: the clock script
-     leaf after the tree is built. A BUFx4            has a clock buffer of its own,     at each corner, once a
-     leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  later flow run builds the
-     typical corner (limit 60 ps) and                 with the flops.                    clock tree
-     delays its flops by about 23 ps.
+R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on the M9     sign-off IR on r06: 7.07%
+     per bump at 50 um. The SRAMs alone               straps, a power estimate is        VDD, 5.30% VSS, missed at
+     are 1.3 W/mm2 and the block at least             stated, and the grid is finer      the register files; their
+     1.9 W/mm2, and the kit's recorded                over the client banks.             grid is fixed, not yet
+     2.7% at 1.6 W/mm2 scales to over 3%.                                                routed
+R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     the clock script at every
+     leaf after the tree is built. A BUFx4            has a clock buffer of its own,     corner: SRAM pins within
+     leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  the register spread on r08
+     typical corner (limit 60 ps) and                 with the flops.                    at global route (core
+     delays its flops by about 23 ps.                                                    278.5 to 309.0 ps SS)
 S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload`` (client frame
      The 10.31 Gb/s payload expanded by               descrambling, superblock           headers at bytes 0, 1, 3
      528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit    and 2 of the channel
@@ -95,10 +97,10 @@ S2   Pacing and step code at different      serious   The truncation remainder i
      client slips one word in 13 ms and a             update interval are specified.
      16-word PHY FIFO overflows in about
      0.1 s.
-S3   East-edge timing without insertion     serious   The output delay counts from the   r02 constraints at
-     delay. Data are due 462 ps after the             mean core clock arrival at the     placement. Planned:
-     port edge, and a 350 ps tree leaves              output registers, for setup and    sign-off port timing and
-     94 ps. An output register 80 ps early            hold, and a project check will     the east-edge hold check
+S3   East-edge timing without insertion     serious   The output delay counts from the   sign-off output hold and
+     delay. Data are due 462 ps after the             mean core clock arrival at the     setup of ``func`` at SS,
+     port edge, and a 350 ps tree leaves              output registers, for setup and    TT and FF against the mean
+     94 ps. An output register 80 ps early            hold, and a project check will     arrival: pass on r06
      fails hold at the PHY at FF, yet the             capture ``chan*`` with a clock
      block's check passes.                            delayed by the balanced latency
                                                       at each corner.

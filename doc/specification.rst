@@ -19,12 +19,12 @@ the core clock (deskew, 128-bit reassembly and lockstep demap).
 
 Formats, ports, registers, reset behaviour and the outcome of conflicts are given in
 the companion note *cbr_demap ports and registers*. This note covers the structure,
-the floorplan, the clocks and the budgets. Measured figures name their run. The flow
-runs r01 (commit ed0abe0) and r02 (commit 49fd5c9) went from synthesis to detailed
-placement, and the testbench runs pass at commit 2249591. The clock tree, routing,
-sign-off timing, power, IR drop, DRC, LVS, coverage and gate-level simulation have
-not been run, so the clock, power and IR figures below are still estimates. Other
-figures are derived as shown or read from the kit's LEF and Liberty files.
+the floorplan, the clocks and the budgets. Measured figures name their run. Run r06
+(commit 5f676e0) was routed, taken to GDS and through a whole sign-off run, and run
+r08 (commit 4f3c14e) reached global routing with the current clock tree; ``runs/``
+keeps their records. Figures of earlier sections that predate those runs are marked
+as estimates, and figures that involve the SRAMs rest on their typical-only views.
+Other figures are derived as shown or read from the kit's LEF and Liberty files.
 
 Data flow
 ---------
@@ -782,7 +782,8 @@ Known weaknesses:
 * Lanes lock at 1 ns (900 ps in ``stress``), outside the lane clock range of 334.7
   to 346.8 MHz. Only ``workload``, ``stm64_jc``, ``bonded_b``, ``bonded_c``,
   ``resets_alone`` and ``rate_loop`` then move to rates inside the range.
-* Gate-level simulation has not been run.
+* Gate-level simulation ran in sign-off on the synthesized and the r06 final netlist
+  (22 of 22 runs) and on the r08 clock tree netlist. It holds ``scan_en`` at 0.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.

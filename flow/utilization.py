@@ -11,7 +11,7 @@ import odb
 # database is only reported.
 START_UTILIZATION = 53.0  # percent of the core, cells, taps and macros
 BAND = 1.0  # percent
-OUTLINE = {"die": (159.948, 254.88), "core": (157.788, 252.72)}  # um, width and height of the r02 outline
+OUTLINE = {"die": (159.84, 254.88), "core": (157.68, 252.72)}  # um, the outline frozen with the RTL
 TOLERANCE = 0.001  # um
 
 # Fill and decap cells (LEF class CORE SPACER) are left out. Tap cells, tie cells and every other placed standard

@@ -2,37 +2,40 @@
 
 `cbr_demap` is one slice of an OTN mapper chip: a four-lane constant-bit-rate client demapper. It takes four backplane lanes of 32-bit words (OTU2 with STM-64, OTU2e with FC-1200, or one OTU3 with STM-256 striped over all four lanes), frames and descrambles each lane on its own recovered clock, deskews bonded lanes, demaps each ODU and delivers each client on the east edge with a phase-interpolator step code. A register ring on the north edge configures it. It is built in ASAP7 with OpenROAD-flow-scripts for a 1.125 GHz core clock, with 16 SRAM macros.
 
-<img src="runs/r07_layout.png" alt="clock tree database, run r07" width="240">
+<img src="runs/r08_layout.png" alt="clock tree database, run r08" width="240">
 
-The design is **not signed off**. It has been placed and taken through the clock tree with the flow's own constraints (run r05), and a routing run of an earlier state of that flow is in detailed routing (run r06). No routed database, GDS or whole sign-off run exists yet.
+The design is **not signed off**. The RTL and the outline are frozen. A routed database of the earlier flow (run r06) went through the final stage to GDS and a whole `signoff run` in both modes: 25 checks passed and IR, slack, electrical and record failed, each listed in `signoff/pending` with its cause. The current flow (run r08) reached detailed routing, where the router stopped at 142 violations on the double-width core trunk nets; the rule is now double spacing only, and the second detailed route of that run had not finished at the time of writing.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +5.9 ps after the clock tree (slow corner, placement parasitics); the core reset pin misses its 500 ps bound by 9.8 ps | r05, fc40672 |
-| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.5 ns at detailed placement | r02, 49fd5c9 |
-| hold, func | clean at SS and FF | +19.9 ps SS, +10.3 ps FF after the clock tree | r05, fc40672 |
-| shift mode | clean at SS and FF | setup +160 ps; hold -29.8 ps SS, -19.8 ps FF on the reset synchronizers' first stages (missed) | r05, fc40672 |
-| core insertion delay, skew | at most 350 ps, 80 ps | 271 to 301 ps, 30 ps at the slow corner after the tree; 282 to 317 ps, 35 ps at global route (functional constraints, not yet routed in detail) | r07, d796adf |
-| lane insertion delay, skew | at most 350 ps, 80 ps | 141 to 169 ps, 13 to 20 ps at the slow corner | r03, fcb462a |
+| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | -5.8 ps at sign-off, SS, one path (r06, stock tree); +1.5 ps at global route with the current tree (r08) | r06 at 5f676e0, r08 at 4f3c14e |
+| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.3 ns at global route | r08, 4f3c14e |
+| hold, func | clean at SS and FF | clean at sign-off on SS, TT and FF | r06, 5f676e0 |
+| shift mode | clean at SS and FF | setup clean; hold -25.0 ps SS, -21.2 ps FF at the core reset synchronizer's first stage (r06 flow did not time it; the current flow repairs it) | r06, 5f676e0 |
+| core insertion delay, skew | at most 350 ps, 80 ps | 278.5 to 309.0 ps, 30.5 ps at SS, global route parasitics (not yet routed in detail) | r08, 4f3c14e |
+| lane insertion delay, skew | at most 350 ps, 80 ps | 131 to 185 ps, 14 to 53 ps at SS, global route parasitics | r08, 4f3c14e |
 | Gray pointer buses | 500 ps, 200 ps spread | worst 171.7 ps, spread 51.4 ps at SS (placement parasitics; `make gray-report`) | r03 tree, fcb462a |
-| SLVT share | at most 25% of cells | 7.4% of logic cells after the clock tree (`make slvt-share`) | r03 tree, fcb462a |
-| starting utilization | 53% | 52.9% at placement (`make utilization`) | r03, fcb462a |
-| static IR drop | at most 3% per rail | not run; feed points from the bump pads are in `signoff/cbr_demap.bumps.toml` | |
-| size | about 52,000 placed instances (estimate), ceiling 104,000 | 84,515 at placement, 98,492 after the clock tree | r02, r06 |
+| SLVT share | at most 25% of cells | 7.4% of logic cells after the clock tree (`make slvt-share`); 8.4% of cells in the r08 netlist | r03 tree, r08 synthesis |
+| starting utilization | 53% | 53.1% at detailed placement | r08, 4f3c14e |
+| static IR drop | at most 3% per rail | 7.07% VDD, 5.30% VSS at the register files (missed; grid fix committed, not yet routed) | r06 sign-off |
+| power | estimate 60 to 80 mW | 118.8 mW on the workload (sign-off, SRAMs at their stated power) | r06 sign-off |
+| DRC, LVS | clean | pass | r06 sign-off |
+| gate-level simulation | every bench run on both netlists | 22 of 22 | r06 sign-off |
+| size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,259 synthesized cells; 98,492 instances after the clock tree | r08, r06 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
 | testbench | every run passes, all runs under 40 s | 11 of 11 runs pass, 26.5 s of simulation | bench, f2e79e5 |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, f2e79e5 |
 | mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | mutants, f2e79e5 |
 
-The design is 1.6 times the size estimate because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
+Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.6 times the size estimate because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL, the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (the sign-off crossings check passed on the r03 tree, 283 crossings), feed points from the bump pads, the flow through the clock tree with its CI checks, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03), a buffered scan enable (run r05), and the project reports for Gray pointers, SLVT share and utilization, each seen failing once on a bad input.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS, the ECO stage script, hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03), and the project reports for Gray pointers, SLVT share and utilization, each seen failing once on a bad input.
 
-Open: the core clock tree of r07 in a routed run with the flow constraints, detailed routing (run r06 had 30,644 router violations after its first iteration), the ECO stage on the routed database (`flow/eco.tcl`, not run yet), GDS, the whole sign-off run in both modes at both corners, gate-level simulation, power and IR, the east-edge hold check, shift-mode hold on the reset synchronizers, the core reset pin bound, and RTL freeze. The open items of the project's own reports stand in `signoff/pending` under keys without a colon.
+Open: a routed and signed-off database of the current flow (r08's second detailed route, then the ECO and final stages), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. The ECO stage has not yet run on a routed database. Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
