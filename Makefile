@@ -123,11 +123,11 @@ CLOCK_STAGE ?= 4_cts
 CLOCK_PARASITICS ?= placement
 
 clock-report: cts
-	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner \
-			CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
-			CLOCK_SDC=$(abspath constraints/cbr_demap_func.sdc) || exit 1; \
-	done
+	status=0; for mode in func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
+			CORNERS=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+			CLOCK_SDC=$(abspath constraints/cbr_demap_$$mode.sdc) || status=1; \
+	done; done; exit $$status
 
 # SCAN
 

@@ -796,8 +796,18 @@ reset of the client buffer's output data it failed, as it should::
     FOUR-STATE FAIL: chan0_data is xxxxxxxx at 79.776 ns
 
 The scan shift simulation (``make scan-check``) passed through every chain of the
-r03 placed netlist, and run r03 records the figures of the clock script
-(``make clock-report``). The Gray pointer report is given under Crossings.
+r03 placed netlist and of the r06 final netlist. The Gray pointer report is given
+under Crossings.
+
+The clock script (``make clock-report``) runs one OpenROAD session for each mode and
+corner. It reads every register and SRAM clock pin, traces each back through the
+tree to its port, and gives the insertion delay and skew of each clock, split into
+free, gated and SRAM sinks, the slew at every pin of the tree and the slack of each
+clock. It fails where the insertion delay of ``core_clk`` or a lane clock is over
+350 ps or its skew over 80 ps. The constraints set no clock-path slew limit, so the
+worst tree slew is reported and not judged. On the routed r06 database, whose tree
+is the stock one, it failed as it should (``core_clk`` 330.1 to 409.0 ps at SS), and
+the worst tree slew was 99.5 ps at the root buffer.
 
 The east-edge hold case of the design review (S3) is covered by sign-off's own port
 timing. The output delay of ``chan*`` counts from the mean core clock arrival at the

@@ -99,8 +99,12 @@ proc span {values} {
 }
 
 set corner $::env(CORNERS)
-set report [open $::env(REPORTS_DIR)/clock_tree_$corner.txt w]
+set mode $::env(CLOCK_MODE)
+set stem $::env(REPORTS_DIR)/clock_report_${mode}_$corner
+set report [open $stem.txt w]
+puts $report "mode $mode, corner $corner, $::env(CLOCK_PARASITICS) parasitics"
 puts $report [format "%-10s %-6s %6s %8s %8s %8s %10s %10s %10s" clock corner sinks min_ps max_ps skew_ps free_ps gated_ps sram_ps]
+set problems {}
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
@@ -125,14 +129,63 @@ foreach clock [lsort $clocks] {
   set high [tcl::mathfunc::max {*}$all]
   puts $report [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
     [expr {$high - $low}] [span $free] [span $gated] [span $sram]]
+  if {[regexp {^(core|lane[0-3])_clk$} $clock]} {
+    if {$high > 350.0} {
+      lappend problems "$clock insertion delay [format %.1f $high] ps at $corner, over 350 ps"
+    }
+    if {$high - $low > 80.0} {
+      lappend problems "$clock skew [format %.1f [expr {$high - $low}]] ps at $corner, over 80 ps"
+    }
+  }
 }
+
+# SLEW IN THE TREE
+
+# Every net from a sink's clock pin back to the clock port is part of the tree, and each pin on it is read.
+array set tree_nets {}
+proc walk_tree {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![info exists ::tree_nets([$net getName])]} {
+    set ::tree_nets([$net getName]) $net
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set net [[$driver findITerm [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+}
+foreach pin [concat [get_pins -quiet [all_registers -clock_pins]] $sram_pins] {
+  walk_tree [layout_pin $pin]
+}
+set worst_slew 0.0
+set worst_pin ""
+set tree_pins 0
+foreach {name net} [array get tree_nets] {
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    incr tree_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts $report [format "\ntree pins %d, worst slew %.1f ps at %s (the constraints set no clock-path slew limit)" \
+  $tree_pins $worst_slew $worst_pin]
 
 # SLACK BY CLOCK
 
 puts $report [format "\n%-10s %-6s %-5s %10s %12s %8s" clock corner check wns_ps tns_ps failing]
 foreach clock [lsort $clocks] {
   foreach {check delay} {setup max hold min} {
-    set file $::env(REPORTS_DIR)/clock_report_${corner}_${clock}_$check.end
+    set file ${stem}_${clock}_$check.end
     report_checks -path_delay $delay -path_group $clock -format end -group_path_count 100000 -endpoint_path_count 1 > $file
     set worst ""
     set total 0.0
@@ -152,5 +205,15 @@ foreach clock [lsort $clocks] {
     puts $report [format "%-10s %-6s %-5s %10s %12.1f %8d" $clock $corner $check $worst $total $failing]
   }
 }
+
+# VERDICT
+
+foreach problem $problems {
+  puts $report "FAIL: $problem"
+}
+puts $report "CLOCK TREE [expr {[llength $problems] ? "FAIL" : "PASS"}] in $mode at the $corner corner"
 close $report
-puts [read [open $::env(REPORTS_DIR)/clock_tree_$corner.txt]]
+puts [read [open $stem.txt]]
+if {[llength $problems]} {
+  utl::error FLW 936 "[llength $problems] clock figures over their targets in $mode at the $corner corner."
+}

@@ -14,11 +14,11 @@ The design is **not signed off**. The RTL and the outline are frozen. A routed d
 | lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.3 ns at global route | r08, 4f3c14e |
 | hold, func | clean at SS and FF | clean at sign-off on SS, TT and FF | r06, 5f676e0 |
 | shift mode | clean at SS and FF | setup clean; hold -25.0 ps SS, -21.2 ps FF at the core reset synchronizer's first stage (r06 flow did not time it; the current flow repairs it) | r06, 5f676e0 |
-| core insertion delay, skew | at most 350 ps, 80 ps | 278.5 to 309.0 ps, 30.5 ps at SS, global route parasitics (not yet routed in detail) | r08, 4f3c14e |
+| core insertion delay, skew | at most 350 ps, 80 ps | current tree: 278.5 to 309.0 ps, 30.5 ps at SS, global route parasitics (r08); stock tree, routed: 330.1 to 409.0 ps, 78.9 ps (r06, `make clock-report` fails) | r08 at 4f3c14e, r06 |
 | lane insertion delay, skew | at most 350 ps, 80 ps | 131 to 185 ps, 14 to 53 ps at SS, global route parasitics | r08, 4f3c14e |
-| Gray pointer buses | 500 ps, 200 ps spread | worst 171.7 ps, spread 51.4 ps at SS (placement parasitics; `make gray-report`) | r03 tree, fcb462a |
-| SLVT share | at most 25% of cells | 7.4% of logic cells after the clock tree (`make slvt-share`); 8.4% of cells in the r08 netlist | r03 tree, r08 synthesis |
-| starting utilization | 53% | 53.1% at detailed placement | r08, 4f3c14e |
+| Gray pointer buses | 500 ps, 200 ps spread | worst 171.3 ps, spread 56.1 ps at SS, 88.5 ps and 29.5 ps at FF, extracted (`make gray-report`) | r06 final database |
+| SLVT share | at most 25% of cells | 5.0% of logic cells (`make slvt-share`); 8.4% of cells in the r08 netlist | r06 final database, r08 synthesis |
+| starting utilization | 53% | 53.1% at detailed placement (r06 and r08), 56.9% on the r06 final database (`make utilization`) | r06, r08 |
 | static IR drop | at most 3% per rail | 7.07% VDD, 5.30% VSS at the register files (missed; grid fix committed, not yet routed) | r06 sign-off |
 | power | estimate 60 to 80 mW | 118.8 mW on the workload (sign-off, SRAMs at their stated power) | r06 sign-off |
 | DRC, LVS | clean | pass | r06 sign-off |
@@ -33,7 +33,7 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS, the ECO stage script, hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, run r03), and the project reports for Gray pointers, SLVT share and utilization, each seen failing once on a bad input.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS, the ECO stage script, hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, passes on the r06 final netlist), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input (the clock report fails on r06's stock tree).
 
 Open: a routed and signed-off database of the current flow (r08's second detailed route, then the ECO and final stages), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. The ECO stage has not yet run on a routed database. Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
