@@ -5,8 +5,7 @@ This run built the design from a clean folder with eight threads at commit 4f3c1
 core clock tree in the flow, the flow constraints with the reset pin changes, and the
 global-route layer adjustments of r06. It is the first run of the current flow to reach
 detailed routing. The router did not converge, and a second detailed route of the same
-global-routed database, with the trunk rule changed, was still running when this record was
-written.
+global-routed database, with the trunk rule changed, routed it to no violation.
 
 .. figure:: r08_layout.png
    :width: 240
@@ -84,10 +83,17 @@ The rule is now double spacing alone (``flow/cts_pre.tcl``, commit eb2271c). Rat
 build the tree and global route again, the width of the rule's layers in the global-routed
 database was set back to each layer's default by a one-off script, which left the guides and
 everything else as they were, and the detailed route and fill steps were started again on
-that database.
+that database. It converged in 2 h 14 min (33 GB at its peak)::
+
+    pass     violations   minutes
+    0        22,801       40
+    1         2,109       44
+    2         1,006       19
+    3            14        7
+    4             0        0.4
 
 Not checked
 -----------
 
-The second detailed route, the ECO stage, the final stage and the whole sign-off run of this
-database. The clock figures above use placement and global-route parasitics.
+At the time of this record the ECO and final stages were running on the routed database;
+no sign-off check has been made on it. The clock figures above use placement and global-route parasitics.

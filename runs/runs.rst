@@ -5,7 +5,7 @@ One row per flow run. WNS and TNS are setup at the slow corner for core_clk (the
 have over 1.4 ns of slack in every run so far), from the last stage reached. Hold, overflow and
 DRC are blank until a run reaches the clock tree and routing. For r06 the figures are sign-off's
 on its final database (hold is the shift-mode miss at the core reset pin, DRC the router's
-count), and for r08 they are from global route, with the router's count when it was stopped.
+count), and for r08 they are from global route, with the count of its second detailed route.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -17,5 +17,5 @@ r04    fcb462a   detailed route, cut    n/a         n/a         n/a     0       
 r05    fc40672   clock tree             +5.9        0.0         +10.3   n/a       n/a     39,876 core                    r05_flow_constraints.rst
 r06    5f676e0   whole sign-off         -5.8        -5.8        -25.0   0         0       98,492 / 39,876 core           r06_first_detailed_route.rst
 r07    d796adf   global route           +10.8       0.0         +12.7   0         n/a     39,876 core                    r07_core_clock_trunk.rst
-r08    4f3c14e   detailed route, cut    +1.5        0.0         +28.9   0         142     39,849 core                    r08_first_full_pass.rst
+r08    4f3c14e   detailed route         +1.5        0.0         +28.9   0         0       39,849 core                    r08_first_full_pass.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
