@@ -92,8 +92,20 @@ that database. It converged in 2 h 14 min (33 GB at its peak)::
     3            14        7
     4             0        0.4
 
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) ran for the first time on this database, at commit
+96715eb. With extracted parasitics it read setup -24.0 ps (TNS -61.7 ps) and hold +3.3 ps
+before any change. It buffered 11 bare ports, mended one slew miss and two hold misses, and
+its timing repair reported no setup violation, which means that the repair did not time with
+the extracted parasitics; 33 nets lost their wires. The router then started over the whole
+design again (10% of its first pass after 3 minutes, with no violation), and it was still
+running when this record was written, so the stage has not yet written its database.
+
 Not checked
 -----------
 
-At the time of this record the ECO and final stages were running on the routed database;
-no sign-off check has been made on it. The clock figures above use placement and global-route parasitics.
+The end of the ECO stage, the final stage, the setup miss of -24.0 ps and every sign-off
+check on this database. The ECO's timing repair must be made to read the extracted
+parasitics before it can mend setup. The clock figures above use placement and global-route parasitics.

@@ -4,7 +4,7 @@
 
 <img src="runs/r08_layout.png" alt="clock tree database, run r08" width="240">
 
-The design is **not signed off**. The RTL and the outline are frozen. A routed database of the earlier flow (run r06) went through the final stage to GDS and a whole `signoff run` in both modes: 25 checks passed and IR, slack, electrical and record failed, each listed in `signoff/pending` with its cause. The current flow (run r08) reached detailed routing, where the router stopped at 142 violations on the double-width core trunk nets; with the rule changed to double spacing only, a second detailed route of its global-routed database converged to no violation. Its ECO stage, final stage and sign-off had not been run when this was written.
+The design is **not signed off**. The RTL and the outline are frozen. A routed database of the earlier flow (run r06) went through the final stage to GDS and a whole `signoff run` in both modes: 25 checks passed and IR, slack, electrical and record failed, each listed in `signoff/pending` with its cause. The current flow (run r08) reached detailed routing, where the router stopped at 142 violations on the double-width core trunk nets; with the rule changed to double spacing only, a second detailed route of its global-routed database converged to no violation. Its first ECO stage read setup -24.0 ps with extracted parasitics; the stage's timing repair did not see that miss, and the stage, the final stage and sign-off had not finished when this was written.
 
 ## Targets and results
 
