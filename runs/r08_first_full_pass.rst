@@ -99,13 +99,15 @@ The ECO stage (``flow/eco.tcl``) ran for the first time on this database, at com
 96715eb. With extracted parasitics it read setup -24.0 ps (TNS -61.7 ps) and hold +3.3 ps
 before any change. It buffered 11 bare ports, mended one slew miss and two hold misses, and
 its timing repair reported no setup violation, which means that the repair did not time with
-the extracted parasitics; 33 nets lost their wires. The router then started over the whole
-design again (10% of its first pass after 3 minutes, with no violation), and it was still
-running when this record was written, so the stage has not yet written its database.
+the extracted parasitics; 33 nets lost their wires. The router then read all 942,233 guides
+and ran its first pass over the whole design. It showed no violation at 10% and 1,989,524 at
+80%, after 28 minutes and at 38.7 GB, so it was stopped and the stage wrote no database. The
+ECO stage as written does not work: the router does not keep the existing routes of the
+untouched nets, and its repair does not time with the extracted parasitics. The routed
+database before the ECO (``5_3_fillcell``) is the best result of this run.
 
 Not checked
 -----------
 
-The end of the ECO stage, the final stage, the setup miss of -24.0 ps and every sign-off
-check on this database. The ECO's timing repair must be made to read the extracted
-parasitics before it can mend setup. The clock figures above use placement and global-route parasitics.
+The final stage, GDS, the setup miss of -24.0 ps and every sign-off check on this
+database. The clock figures above use placement and global-route parasitics.

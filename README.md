@@ -4,7 +4,7 @@
 
 <img src="runs/r08_layout.png" alt="clock tree database, run r08" width="240">
 
-The design is **not signed off**. The RTL and the outline are frozen. A routed database of the earlier flow (run r06) went through the final stage to GDS and a whole `signoff run` in both modes: 25 checks passed and IR, slack, electrical and record failed, each listed in `signoff/pending` with its cause. The current flow (run r08) reached detailed routing, where the router stopped at 142 violations on the double-width core trunk nets; with the rule changed to double spacing only, a second detailed route of its global-routed database converged to no violation. Its first ECO stage read setup -24.0 ps with extracted parasitics; the stage's timing repair did not see that miss, and the stage, the final stage and sign-off had not finished when this was written.
+The design is **not signed off**. The RTL and the outline are frozen. A routed database of the earlier flow (run r06) went through the final stage to GDS and a whole `signoff run` in both modes: 25 checks passed and IR, slack, electrical and record failed, each listed in `signoff/pending` with its cause. The current flow (run r08) reached detailed routing, where the router stopped at 142 violations on the double-width core trunk nets; with the rule changed to double spacing only, a second detailed route of its global-routed database converged to no violation. Its first ECO stage read setup -24.0 ps with extracted parasitics, but the stage does not work yet (its repair did not see the miss and its router rerouted the whole design, reaching 2 million violations before it was stopped), so r08 has no final database or sign-off run.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS, the ECO stage script, hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, passes on the r06 final netlist), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input (the clock report fails on r06's stock tree).
 
-Open: a signed-off database of the current flow (r08 is routed; its ECO and final stages and sign-off come next), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. The ECO stage has not yet run on a routed database. Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: a working ECO stage, and a signed-off database of the current flow (r08 is routed; its final stage and sign-off come next), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
