@@ -33,9 +33,9 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS, the ECO stage script, hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, passes on the r06 final netlist), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input (the clock report fails on r06's stock tree).
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings (sign-off crossings pass on the r06 routed database), feed points from the bump pads, the flow to GDS without the ECO stage (r06), hand-off views (`make handoff`), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`, passes on the r06 final netlist), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input (the clock report fails on r06's stock tree).
 
-Open: a working ECO stage, and a signed-off database of the current flow (r08 is routed; its final stage and sign-off come next), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: a working ECO stage (`make final` and `make signoff` pass through it, so they stop there until it is fixed), and a signed-off database of the current flow (r08 is routed; its final stage and sign-off come next), IR drop (grid fix not yet routed), the slack and electrical misses of r06 (fixes in the flow, not yet signed off), `runs/signoff.csv`, and the project reports on a routed database of the current flow. Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
