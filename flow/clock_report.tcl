@@ -39,11 +39,14 @@ proc latency {pin} {
 }
 
 # Each clock pin is traced back through the layout to its clock port, noting any clock gate on the way, because the
-# timer takes no macro for a register. Clock gates themselves are no sinks of the tree.
+# timer takes no macro for a register. Clock gates themselves are no sinks of the tree. Every net on the way is kept as
+# part of the tree.
+array set tree_nets {}
 proc clock_source {iterm} {
   set net [$iterm getNet]
   set gated 0
   while {$net ne "NULL"} {
+    set ::tree_nets([$net getName]) $net
     if {[llength [$net getBTerms]]} {
       return [list [[lindex [$net getBTerms] 0] getName] $gated]
     }
@@ -141,27 +144,7 @@ foreach clock [lsort $clocks] {
 
 # SLEW IN THE TREE
 
-# Every net from a sink's clock pin back to the clock port is part of the tree, and each pin on it is read.
-array set tree_nets {}
-proc walk_tree {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && ![info exists ::tree_nets([$net getName])]} {
-    set ::tree_nets([$net getName]) $net
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-      return
-    }
-    set net [[$driver findITerm [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
-  }
-}
-foreach pin [concat [get_pins -quiet [all_registers -clock_pins]] $sram_pins] {
-  walk_tree [layout_pin $pin]
-}
+# Each pin on the nets that the tracing above passed is read.
 set worst_slew 0.0
 set worst_pin ""
 set tree_pins 0

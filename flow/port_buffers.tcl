@@ -18,19 +18,18 @@ proc buffer_bare_ports {master_name} {
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
     set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
     set inner [odb::dbNet_create $block "port_net_$name"]
+    # The buffer drives the new net, which takes the loads of an input or the port of an output.
     if {[$bterm getIoType] eq "INPUT"} {
       foreach pin $pins {
         $pin disconnect
         $pin connect $inner
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
     } else {
       $bterm disconnect
       $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
 
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
