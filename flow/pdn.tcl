@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 carries the west third of the core to the first VDD bump column, 50 um in: at one pair of straps every 10.8 um
+# that run dropped 15 mV of the 22 mV read there (r06 sign-off). The deck caps M8 at 2 um wide and wants 1 um
+# between wide straps, so the pairs come at half the pitch instead.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid core -layers {M1 M2}
