@@ -44,3 +44,11 @@ foreach {port clock} {lane0_rst_n lane0_clk lane1_rst_n lane1_clk lane2_rst_n la
   unset_path_exceptions -hold -from [get_ports $port]
   set_max_delay [expr {500 + [mean_clock_arrival $clock slow]}] -ignore_clock_latency -from [get_ports $port]
 }
+
+# FANOUT
+
+# The resizer judges slew from estimated wires. On the routed r08 database the extracted wires of nets that fed over a
+# hundred loads from one placement buffer (171 on an overhead bank read select) gave 107 pins up to 498 ps of slew
+# against the 320 ps limit, where the estimate had passed them. A fanout limit in the flow makes the resizer split such
+# nets while they can still be placed and routed; sign-off has no fanout limit.
+set_max_fanout 24 [current_design]

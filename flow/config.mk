@@ -63,6 +63,10 @@ export TIMING_SDC = $(PROJECT_DIR)/constraints/cbr_demap_flow.sdc
 # ring trees come from the tree builder.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 15
+# The resizer repairs slew and load to these margins (percent) below the limits, since routed wires came out longer
+# than its estimate: slew on the routed r08 database reached 498 ps where 320 ps is the limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # ROUTING
 

@@ -9,7 +9,7 @@ buffer_bare_ports BUFx2_ASAP7_75t_R
 # have changed the nets since the placer's estimate.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
 # Buffers added by the timing-driven placer and the resizer arrive without supply connections.
