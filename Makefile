@@ -107,9 +107,11 @@ check-floorplan: global-place
 
 ci-flow: check-flow check-floorplan
 
+PICTURE_STAGE ?= 3_place
 picture: place
-	openroad -no_splash -exit -threads 1 -python flow/layout_boxes.py --odb $(RESULTS)/3_place.odb --json $(REPORTS)/placed_boxes.json
-	$(PYTHON_EXE) flow/picture.py --json $(REPORTS)/placed_boxes.json --png $(REPORTS)/placed.png
+	openroad -no_splash -exit -threads 1 -python flow/layout_boxes.py --odb $(RESULTS)/$(PICTURE_STAGE).odb \
+		--json $(REPORTS)/$(PICTURE_STAGE)_boxes.json
+	$(PYTHON_EXE) flow/picture.py --json $(REPORTS)/$(PICTURE_STAGE)_boxes.json --png $(REPORTS)/$(PICTURE_STAGE).png
 
 check-placed: place
 	openroad -no_splash -exit -threads 1 -python flow/check_floorplan.py --legal \

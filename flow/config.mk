@@ -76,8 +76,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 # The technology LEF has no antenna rules, so antenna repair can find nothing, and at this size it took over ten
 # minutes to do so.
 export SKIP_ANTENNA_REPAIR = 1
-# Hold margin of the repair on the routed database, in ps.
+# Margins of the repairs on the routed database, in ps: hold, setup, and the slack on the other side that a cell's
+# output must keep to be swapped to another flavour. Repairs that need new wires are off (see flow/eco.tcl).
 export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_SWAP_GUARD = 20
+export ECO_ROUTE ?= 0
 
 # REPORTS
 

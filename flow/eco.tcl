@@ -33,10 +33,26 @@ proc report_slack {label} {
   report_tns
 }
 
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 read_routed_parasitics eco_before
 report_slack "Before the ECO"
+utl::report "Slew and load misses before the ECO: [electrical_misses]"
 
-# REPAIR
+# SETUP AND HOLD BY THRESHOLD VOLTAGE
+
+# Cells on failing setup paths take their SLVT flavour, and cells on failing hold paths their RVT flavour, which keeps
+# every wire. On the routed r08 database 39 swaps took setup from -24.0 to +9.4 ps with its extracted parasitics. A
+# cell is left as it is where its output has under the guard of slack on the other side.
+source [file join [file dirname [info script]] vt_swap.tcl]
+set swapped [vt_swap max $::env(ECO_SETUP_MARGIN) $::env(ECO_SWAP_GUARD) 8]
+incr swapped [vt_swap min $::env(ECO_HOLD_MARGIN) $::env(ECO_SWAP_GUARD) 8]
+utl::report "ECO: $swapped cells took another flavour."
+report_slack "After the swaps"
+
+# REPAIRS THAT MOVE WIRES
 
 # Each net is remembered with its pins and their cells' places and masters. A net whose record changes, through a new,
 # moved, resized or removed cell, loses its wire and is routed again.
@@ -53,33 +69,71 @@ proc net_records {block} {
   }
   return $records
 }
-set before [net_records $block]
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 source [file join [file dirname [info script]] port_buffers.tcl]
-buffer_bare_ports BUFx2_ASAP7_75t_R
-# Slew is repaired first. Sign-off found fast-corner slews over the 320 ps limit on nets that the placement stage had
-# buffered (r06).
-repair_design
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
-
+set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)}]
+set electrical [electrical_misses]
+set bare [bare_ports]
+utl::report "ECO: hold under margin $hold_miss, slew and load misses $electrical, bare ports [llength $bare]"
 set touched [dict create]
-dict for {name pins} [net_records $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  dict set touched $name [$block findNet $name]
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# New cells need new wires, and the router did not keep the others: on the routed r08 database, with guides left only
+# on the 88 touched nets, it still took the whole design (37 GB, 903,785 violations at 30% of its first pass), and the
+# run was stopped. The repairs are therefore made only on request (ECO_ROUTE = 1), and what is left stands in the
+# report below and at sign-off.
+if {$::env(ECO_ROUTE) && ($hold_miss || $electrical || [llength $bare])} {
+  set before [net_records $block]
+  set before_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+  buffer_bare_ports BUFx2_ASAP7_75t_R
+  # The resizer times these repairs with wire load models, not with the extracted parasitics (EST-0027), so it mends
+  # only what it sees that way; the misses that remain are reported after the ECO.
+  if {$electrical} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  # Only new and resized cells are legalized: the others are locked for the moment.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [lindex [dict get $before_insts $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  dict for {name pins} [net_records $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    dict set touched $name [$block findNet $name]
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::report "ECO: [dict size $touched] nets lost their wires."
+  global_route -end_incremental
+
+  # Only the touched nets keep their guides. The r08 trial above shows that this alone does not keep the router off
+  # the other nets.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    $net clearGuides
   }
 }
-utl::report "ECO: [dict size $touched] nets lost their wires."
-global_route -end_incremental
 
 # DETAILED ROUTE
 
@@ -95,6 +149,7 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 if {[dict size $touched]} {
   detailed_route {*}$arguments
+  filler_placement $::env(FILL_CELLS)
 }
 if {![design_is_routed]} {
   utl::error FLW 931 "The ECO left nets without routes."
@@ -102,12 +157,12 @@ if {![design_is_routed]} {
 
 # FILL AND SUPPLIES
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 read_routed_parasitics eco_after
 report_slack "After the ECO"
+utl::report "Slew and load misses after the ECO: [electrical_misses]"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -3,18 +3,27 @@
 # Every signal port must reach the logic through a buffer of its own. The scan stitch connects some scan ports straight
 # to flops, and the resizer can take a port buffer away, so each port whose net holds anything but one buffer gets a
 # new buffer at its pin. Clock ports are left to the clock trees.
-proc buffer_bare_ports {master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set core [$block getCoreArea]
-  set count 0
-  foreach bterm [$block getBTerms] {
+proc bare_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set pins [$net getITerms]
     if {[llength $pins] == 1 && [regexp {^BUF} [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
     if {[llength $pins] == 0} continue
+    lappend ports $bterm
+  }
+  return $ports
+}
 
+proc buffer_bare_ports {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [bare_ports] {
+    set net [$bterm getNet]
+    set pins [$net getITerms]
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
     set buffer [odb::dbInst_create $block $master "port_buffer_$name"]
     set inner [odb::dbNet_create $block "port_net_$name"]

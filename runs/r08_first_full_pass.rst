@@ -106,6 +106,39 @@ ECO stage as written does not work: the router does not keep the existing routes
 untouched nets, and its repair does not time with the extracted parasitics. The routed
 database before the ECO (``5_3_fillcell``) is the best result of this run.
 
+ECO trials on the routed database
+---------------------------------
+
+The routed database before the ECO (``5_3_fillcell``) was then used to find an ECO that
+works. Each trial loaded it with the flow constraints and the extracted parasitics of the
+stage (RCX, read for both corners):
+
+* The resizer's timing repair with the parasitics source set to detailed routing
+  (``est::set_parasitics_src detailed_routing``) and only threshold-voltage moves crashed
+  (segmentation fault in ``repair_timing``).
+* The extracted timing showed where the -24.0 ps came from: an overhead bank read select
+  (``g_chan[3].u_demap.overhead_bank``) fanned out to 171 loads from one placement buffer
+  (BUFx10, 125.8 fF), and the extracted wires gave 253 ps of delay to the next gate. The same
+  extraction showed 104 slew and load misses, 107 pins up to 498 ps against the 320 ps limit,
+  all on such nets, where the placement estimate had passed them.
+* An own threshold-voltage swap (``flow/vt_swap.tcl``), which swaps the combinational data
+  cells on every path under the margin to SLVT where their outputs keep 20 ps of hold slack,
+  took setup from -24.0 to +9.4 ps (TNS 0) in one round of 39 swaps, with every wire kept.
+  The same swap towards RVT on hold paths took hold from +3.3 to +5.5 ps with one swap.
+* Routing only the nets that the repairs touched: one net's wire destroyed and the guides of
+  all others cleared, then the router; it read every net and, after 14 minutes of pin access,
+  had covered 10% of its first pass in 5 minutes at 4 threads, with no violation, when it was
+  stopped. With the whole ECO (11 port buffers, 34 slew buffers in 28 nets, 2 hold buffers,
+  88 nets rerouted) and the same clearing of guides, the router reached 903,785 violations at
+  30% of its first pass and 37 GB, and was stopped.
+
+The ECO stage now makes only the swaps by default (from the commit that adds this section), which keep
+every wire, and reports the slew, load and hold misses that would need new cells; the repairs
+with new cells and the router stay behind ``ECO_ROUTE = 1``. Its run on this database wrote
+``5_route.odb`` with setup +9.4 ps, hold +5.5 ps and the 103 slew and load misses left. The
+slew misses are met at their cause in the flow instead: a fanout limit of 24 and slew and load
+margins of 30% and 20% in the resizer (commit 1666379).
+
 Not checked
 -----------
 
