@@ -84,14 +84,21 @@ route: cts
 		--outputs $(RESULTS)/5_3_fillcell.odb -- $(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The last setup and hold misses are repaired on the routed database, with extracted parasitics.
+# Extraction runs in sessions of its own, before and after the repair, and never writes the database.
 eco: route
-	$(STAGE) eco --stamp $(STAMPS)/eco --inputs $(STAMPS)/route $(FLOW_FILES) flow/eco.tcl \
-		--outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-		-- $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(STAGE) eco --stamp $(STAMPS)/eco --inputs $(STAMPS)/route $(FLOW_FILES) flow/eco.tcl flow/eco_extract.tcl \
+		flow/eco_timing.tcl flow/vt_swap.tcl flow/port_buffers.tcl --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+		-- sh -c '$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/eco_before.spef ECO_LABEL="Routed database" && \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_check \
+		ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/eco_after.spef ECO_LABEL="After the ECO"'
 
+# The GDS is streamed from the final DEF once the router's short end stubs are dropped from it (flow/def_stub_ends.py).
 final: eco
-	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/eco $(FLOW_FILES) flow/final_report_pre.tcl \
-		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- $(ORFS) do-finish do-gds
+	$(STAGE) final --stamp $(STAMPS)/final --inputs $(STAMPS)/eco $(FLOW_FILES) flow/final_report_pre.tcl flow/def_stub_ends.py \
+		--outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds -- sh -c '$(ORFS) do-finish && \
+		$(PYTHON) flow/def_stub_ends.py $(RESULTS)/6_final.def && $(ORFS) do-gds'
 
 # CHECKS
 

@@ -4,42 +4,13 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# CONSTRAINTS
+# TIMING
 
-# The project's flow constraints are read again, not the copy that global routing wrote, so that a change to them
-# reaches the ECO without a new route. Port budgets follow the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-# ROUTED PARASITICS
-
-# The rules have one corner, so both corners read the same extraction.
-define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_slack {label} {
-  utl::report $label
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-}
-
-proc electrical_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-
-read_routed_parasitics eco_before
+# The extraction of the routed database comes from flow/eco_extract.tcl, run before this script in a session of its
+# own, since extraction drops the router's patches from the wires that this script writes.
+source [file join [file dirname [info script]] eco_timing.tcl]
+read_eco_parasitics $::env(RESULTS_DIR)/eco_before.spef
 report_slack "Before the ECO"
-utl::report "Slew and load misses before the ECO: [electrical_misses]"
 
 # SETUP AND HOLD BY THRESHOLD VOLTAGE
 
@@ -160,9 +131,7 @@ if {![design_is_routed]} {
 global_connect
 check_placement
 
-read_routed_parasitics eco_after
-report_slack "After the ECO"
-utl::report "Slew and load misses after the ECO: [electrical_misses]"
-
+# The parasitics read above no longer fit the nets that were rerouted; flow/eco_extract.tcl reports the result on
+# the written database.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
