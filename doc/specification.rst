@@ -20,9 +20,10 @@ the core clock (deskew, 128-bit reassembly and lockstep demap).
 Formats, ports, registers, reset behaviour and the outcome of conflicts are given in
 the companion note *cbr_demap ports and registers*. This note covers the structure,
 the floorplan, the clocks and the budgets. Measured figures name their run. Run r06
-(commit 5f676e0) was routed, taken to GDS and through a whole sign-off run, and run
-r08 (commit 4f3c14e) reached global routing with the current clock tree; ``runs/``
-keeps their records. Figures of earlier sections that predate those runs are marked
+(commit 5f676e0) was routed, taken to GDS and through a whole sign-off run, run r08
+(commit 4f3c14e) was routed with the current clock tree, and run r09 (flow at commit
+1666379) took the current flow through its ECO stage, GDS and a whole sign-off run, in
+which every timing item passed; ``runs/`` keeps their records. Figures of earlier sections that predate those runs are marked
 as estimates, and figures that involve the SRAMs rest on their typical-only views.
 Other figures are derived as shown or read from the kit's LEF and Liberty files.
 
