@@ -7,6 +7,9 @@ DRC are blank until a run reaches the clock tree and routing. For r06 the figure
 on its final database (hold is the shift-mode miss at the core reset pin, DRC the router's
 count), and for r08 they are from global route, with the count of its second detailed route.
 For r09 they are sign-off's (every timing item passed), with the router's DRC count.
+``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
+wrote on r09: the whole run on its first final database, with routing, drc and lvs renewed
+on its second.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
