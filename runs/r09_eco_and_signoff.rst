@@ -148,6 +148,16 @@ shapes left were statements of only a wire and its stub (``NEW M2 ( 84930 71937 
 point. Commit c95e04f writes such a statement as the database's box instead (a RECT from the
 first point's extension to the stub's end).
 
+A third final stage at commit c95e04f (11 minutes; 11 stubs dropped, of which the wires of
+only a segment and its stub were written as boxes) and ``signoff run --only lvs,drc
+--record`` on it::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+
+The record check of that run reported an error ("the checks that ran gave no figure"), since
+lvs and drc give none; ``runs/signoff.csv`` was left as the earlier runs wrote it.
+
 Project reports
 ---------------
 
@@ -170,5 +180,5 @@ Not checked
 ``make handoff`` ran on the second final database (four threads, 9 minutes) and wrote all
 eight views; their GDS is that database's, with the 2 shapes missing. The timing, power,
 IR, clock and electrical figures above come from the first whole run, whose database lacked
-the router's patches; the second final database differs from it only in those patches and
-the GDS stubs, and only routing, drc and lvs were run on it.
+the router's patches; the second and third final databases differ from it only in those
+patches and the GDS stubs, routing was checked on the second, and lvs and drc on the third.

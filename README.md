@@ -4,7 +4,7 @@
 
 <img src="runs/r09_layout.png" alt="final database, run r09" width="240">
 
-The design is **not signed off**. The RTL and the outline are frozen. Run r09 built the current flow from a clean folder, routed it to no router violation and took it through the ECO stage, the final stage, GDS and a whole `signoff run --record` in both modes: every timing item passed (setup +19.6 ps, hold +6.3 ps at sign-off), and so did gate-level simulation, crossings, equivalence, power and the macro, grid and placement checks. IR drop (3.78% VDD at the register files, limit 3%), slew on the scan_mode net (4 pins, 361.6 ps at SS), clock slew at TT (16 pins, 64.6 ps on one leaf) stay open in `signoff/pending`. That run also found that the ECO stage dropped the router's patches and that the GDS writer joined short wire ends. With both fixed in the flow, a second final stage passed every router rule and every rule of the deck in `signoff run --only routing,drc,lvs`, and LVS still missed 2 M2 shapes in the GDS, whose fix is committed and not yet checked (see `runs/r09_eco_and_signoff.rst`).
+The design is **not signed off**. The RTL and the outline are frozen. Run r09 built the current flow from a clean folder, routed it to no router violation and took it through the ECO stage, the final stage, GDS and a whole `signoff run --record` in both modes: every timing item passed (setup +19.6 ps, hold +6.3 ps at sign-off), and so did gate-level simulation, crossings, equivalence, power and the macro, grid and placement checks. IR drop (3.78% VDD at the register files, limit 3%), slew on the scan_mode net (4 pins, 361.6 ps at SS), clock slew at TT (16 pins, 64.6 ps on one leaf) stay open in `signoff/pending`. That run also found that the ECO stage dropped the router's patches and that the GDS writer joined short wire ends. With both fixed in the flow, a second final stage passed every router rule (`signoff run --only routing,drc,lvs`) and a third passed LVS and DRC (`--only lvs,drc`); see `runs/r09_eco_and_signoff.rst`.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL and the outline are frozen. Run r09 bu
 | starting utilization | 53% | 53.3% at detailed placement, 55.8% on the final database (`make utilization`) | r09 |
 | static IR drop | at most 3% per rail | 3.78% VDD (26.5 mV), 3.55% VSS (24.8 mV), at the register files (missed, pending); r06 had 7.07% and 5.30% | r09 sign-off |
 | power | estimate 60 to 80 mW | 117.4 mW on the workload (sign-off, SRAMs at their stated power) | r09 sign-off |
-| DRC, LVS, router rules | clean | second final database: router rules and every deck rule pass; LVS misses 2 M2 shapes that the GDS writer dropped (fixed in the flow at c95e04f, not yet checked by sign-off) | r09, flow at c4483cd |
+| DRC, LVS, router rules | clean | pass: router rules on the second final database (flow at c4483cd), LVS and DRC on the third (flow at c95e04f) | r09 |
 | gate-level simulation | every bench run on both netlists | 22 of 22 | r09 sign-off |
 | size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,275 synthesized cells; 97,257 instances on the final database (91,163 logic cells, 6,078 taps, 16 macros) | r09 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
@@ -36,7 +36,7 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), timing at sign-off in both modes at SS, TT and FF, hand-off views (`make handoff`, all eight written from r09's second final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on the r09 final database.
 
-Open: static IR drop at the four register files, the slew of the scan_mode net, the clock slew of one core tree leaf at TT, two M2 shapes missing from the GDS (fix committed, not yet checked), repairs that need new cells in the ECO stage (the router does not keep the untouched nets), and a whole sign-off run on one database of the current flow with every check on it (r09's routing, drc and lvs were rerun on its second final database). Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: static IR drop at the four register files, the slew of the scan_mode net, the clock slew of one core tree leaf at TT, repairs that need new cells in the ECO stage (the router does not keep the untouched nets), and a whole sign-off run on one database of the current flow with every check on it (r09's routing was rerun on its second final database, lvs and drc on its third). Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
