@@ -89,7 +89,7 @@ eco: route
 	$(STAGE) eco --stamp $(STAMPS)/eco --inputs $(STAMPS)/route $(FLOW_FILES) flow/eco.tcl flow/eco_extract.tcl \
 		flow/eco_timing.tcl flow/vt_swap.tcl flow/port_buffers.tcl --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 		-- sh -c '$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
-		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/eco_before.spef ECO_LABEL="Routed database" && \
+		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/eco_before.spef && \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_check \
 		ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/eco_after.spef ECO_LABEL="After the ECO"'

@@ -55,7 +55,7 @@ def fix_statement(text, counter):
             points.append((index, "via", x, y, None))
         elif not pair and token not in ("MASK", "VIRTUAL", "RECT") and not token.isdigit() and not token.startswith("("):
             return text
-    if len(points) < 2 or tokens[-1] != points[-1][0] and points[-1][0] != len(tokens) - 1:
+    if len(points) < 2 or points[-1][0] != len(tokens) - 1:
         return text
     last, before = points[-1], points[-2]
     if last[1] == "via" or before[1] != last[1] or last[4] is None or last[4].strip() != "0":
