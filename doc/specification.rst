@@ -561,9 +561,10 @@ Power grid and bumps
 
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails,
 M5 and M6 stripes at 5.4 um that step down to the rails and run over the macros
-(whose supply pins are on M4), a sparse M7 strap every 21.6 um, and M8 and M9 straps
-1.6 um wide every 10.8 um for each rail. Over the client banks the M5 pitch is
-halved. The power pins are on M9.
+(whose supply pins are on M4), an M7 strap every 10.8 um, M8 straps 1.6 um wide
+every 5.4 um and M9 straps 1.6 um wide every 10.8 um for each rail. Over the client
+banks the M5 pitch is halved, and over the elastic buffer register files it is a
+quarter. The power pins are on M9.
 
 The feed points for IR analysis are the chip's bumps, taken as a 50 um grid for each
 rail with VSS offset by 25 um from VDD. Each bump is a 16 um pad that lands on the

@@ -38,6 +38,10 @@ set ::leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set ::wide_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set ::pad_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set ::tree_count 0
+# Registers on one leaf buffer. At 32, two leaves of r09 read 61.3 and 64.6 ps at their clock pins at the typical
+# corner, against the 60 ps clock slew limit that sign-off applies there, and the next 24 leaves of 32 read 50 to
+# 57 ps (routed, extracted). Leaves of 26 carry a fifth less pin and wire load.
+set ::leaf_size 26
 
 # Macro outlines with their halo
 set ::macro_boxes {}
@@ -170,8 +174,8 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 
   # Each clock gate is moved to the centre of its registers, because its single drive slows by about 9 ps (slow
   # corner) for every buffer input it carries and far more on a long wire. A gate of up to 40 registers then drives
-  # one leaf buffer beside it. A larger gate drives one buffer that feeds leaves of 32, a stage more, so it hangs on
-  # the tap.
+  # one leaf buffer beside it. A larger gate drives one buffer that feeds leaves of ::leaf_size, a stage more, so it
+  # hangs on the tap.
   foreach point [expr {[info exists gates($stripe)] ? $gates($stripe) : {}}] {
     set gate [[lindex $point 2] getInst]
     set gated [[$gate findITerm GCLK] getNet]
@@ -188,7 +192,7 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
     } else {
       set spread [drive $::leaf_buffer {} $x $y]
       [lindex $spread 2] connect $gated
-      foreach group [cluster $registers 32 [expr {40 * $::dbu}]] {
+      foreach group [cluster $registers $::leaf_size [expr {40 * $::dbu}]] {
         [lindex [drive $::leaf_buffer $group {*}[centre $group]] 2] connect [output_of $spread]
       }
       lappend upper [pin_point [$gate findITerm CLK]]
@@ -197,9 +201,10 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 
   # Free registers and SRAMs
 
-  # Free registers get a leaf buffer for each group of 32 and a middle buffer for up to six leaves, as deep as a clock
-  # gate and its leaf. Each SRAM clock pin gets a buffer of its own beside the pin, which the balance below delays.
-  set groups [cluster [expr {[info exists free($stripe)] ? $free($stripe) : {}}] 32 [expr {40 * $::dbu}]]
+  # Free registers get a leaf buffer for each group of ::leaf_size and a middle buffer for up to six leaves, as deep
+  # as a clock gate and its leaf. Each SRAM clock pin gets a buffer of its own beside the pin, which the balance
+  # below delays.
+  set groups [cluster [expr {[info exists free($stripe)] ? $free($stripe) : {}}] $::leaf_size [expr {40 * $::dbu}]]
   foreach bunch [cluster [lmap group $groups {concat [centre $group] [list $group]}] 6 [expr {60 * $::dbu}]] {
     set mid [drive $::leaf_buffer {} {*}[centre $bunch]]
     foreach item $bunch {

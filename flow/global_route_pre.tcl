@@ -6,3 +6,18 @@
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# SCAN MODE
+
+# Scan mode is held by case analysis in every mode, so the repair after global routing leaves alone the nets that carry
+# it to the reset synchronizers. The placement hook repairs them on the placer's estimate, which passed on r09 while
+# four loads of the routed net read 361.6 ps at the slow corner (limit 320). The repair here lifts the case analysis
+# too, on the global routes.
+if {[info procs ::orfs_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+  proc ::repair_design_helper {} {
+    unset_case_analysis [get_ports scan_mode]
+    ::orfs_repair_design_helper
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+}

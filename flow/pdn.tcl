@@ -12,7 +12,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+# The M7 straps come every 10.8 um. At 21.6 um, one VDD strap passed each elastic buffer register file, 1 um west of
+# it, and the M6 straps from it to the file's M5 stripes gave most of the 26.5 mV read at the file on r09 (limit 21 mV);
+# with straps at this pitch and the file's stripes below, the same database with its grid rebuilt read 18.9 mV.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
 # M8 carries the west third of the core to the first VDD bump column, 50 um in: at one pair of straps every 10.8 um
 # that run dropped 15 mV of the 22 mV read there (r06 sign-off). The deck caps M8 at 2 um wide and wants 1 um
 # between wide straps, so the pairs come at half the pitch instead.
@@ -37,9 +40,10 @@ add_pdn_connect -grid client_banks -layers {M4 M5}
 add_pdn_connect -grid client_banks -layers {M5 M6}
 
 # The elastic buffer register files are 6 um wide, so the core M5 pitch left one via to their M4 rails and 25 mV of
-# drop at the pins (r06 sign-off). They take M5 stripes of their own at the client bank pitch.
+# drop at the pins (r06 sign-off). They take M5 stripes of their own at half the client bank pitch, which took 1.4 mV
+# off the 26.5 mV that r09 read there (its database with the grid rebuilt).
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2 2 2 2}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
