@@ -97,6 +97,44 @@ print(f"{'cells':12} {'':8} {standard:10.1f} {100 * standard / core_area:7.1f}%"
 print(f"{'utilization':12} {'':8} {total:10.1f} {utilization:7.1f}% of {core_area:.1f} um2")
 print(f"{'fill':12} {cells['fill'][0]:8d} {cells['fill'][1]:10.1f}  not counted")
 
+# DENSITY BY COLUMN
+
+# Reported and not judged. Each column runs between macro edges: the lane column west of the elastic buffer register
+# files, the macro column up to the east edge of the deskew SRAMs, the demap column up to the client banks, the bank
+# column over both banks and their gap, and the east column. A cell counts where its centre lies, and the macros'
+# area leaves a column's free area.
+edges = {"elastic": [], "deskew": [], "client": []}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        name = inst.getName()
+        role = "elastic" if "u_ebuf" in name else "deskew" if "u_deskew" in name else "client"
+        box = inst.getBBox()
+        edges[role].append((box.xMin(), box.xMax()))
+if all(edges.values()):
+    bounds = [("lane", core.xMin(), min(x0 for x0, _ in edges["elastic"])),
+              ("macro", min(x0 for x0, _ in edges["elastic"]), max(x1 for _, x1 in edges["deskew"])),
+              ("demap", max(x1 for _, x1 in edges["deskew"]), min(x0 for x0, _ in edges["client"])),
+              ("banks", min(x0 for x0, _ in edges["client"]), max(x1 for _, x1 in edges["client"])),
+              ("east", max(x1 for _, x1 in edges["client"]), core.xMax())]
+    used = {name: 0.0 for name, _, _ in bounds}
+    blocked = {name: 0.0 for name, _, _ in bounds}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = inst.getBBox()
+        for name, x0, x1 in bounds:
+            if master.isBlock():
+                overlap = max(0, min(box.xMax(), x1) - max(box.xMin(), x0))
+                blocked[name] += overlap * (box.yMax() - box.yMin()) / units**2
+            elif master.getType() != FILL and x0 <= (box.xMin() + box.xMax()) // 2 < x1:
+                used[name] += area(master)
+    print(f"{'column':12} {'x_um':>17} {'cells_um2':>10} {'free_um2':>10} {'density':>8}")
+    for name, x0, x1 in bounds:
+        free = (x1 - x0) * core.dy() / units**2 - blocked[name]
+        span = f"{x0 / units:.2f}-{x1 / units:.2f}"
+        print(f"{name:12} {span:>17} {used[name]:10.1f} {free:10.1f} {100 * used[name] / free:7.1f}%")
+else:
+    fail(f"can't find the three kinds of macro that bound the columns: {sorted(k for k, v in edges.items() if v)}")
+
 if args.start and abs(utilization - START_UTILIZATION) > BAND:
     fail(f"starting utilization {utilization:.1f}% is not within {BAND} of {START_UTILIZATION}%")
 if failures:
