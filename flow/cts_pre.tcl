@@ -174,10 +174,12 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 
   # Each clock gate is moved to the centre of its registers, because its single drive slows by about 9 ps (slow
   # corner) for every buffer input it carries and far more on a long wire. A gate of up to ::leaf_size registers then
-  # drives one leaf buffer beside it, and a gate of up to twice that drives a leaf buffer for each group of at most
-  # ::leaf_size. Up to r10 a gate of 40 drove one leaf: its 32-register FIFO entries gave the only flop clock pins
-  # over sign-off's 60 ps at TT (63.3 ps on r10, 25.8 ps at the leaf buffer's output, the rest on the wire). A larger
-  # gate drives one buffer that feeds leaves of ::leaf_size, a stage more, so it hangs on the tap.
+  # drives one leaf buffer beside it, and a gate of up to twice that drives a leaf buffer beside it for each group of
+  # at most ::leaf_size. Up to r10 a gate of 40 drove one leaf: its 32-register FIFO entries gave the only flop clock
+  # pins over sign-off's 60 ps at TT (63.3 ps on r10, 25.8 ps at the leaf buffer's output, the rest on the wire). With
+  # the two buffers at their groups' centres, the gate's longer wire put the leaves at 383 to 420 ps in a trial from
+  # r10's placement. A larger gate drives one buffer that feeds leaves of ::leaf_size, a stage more, so it hangs on
+  # the tap.
   foreach point [expr {[info exists gates($stripe)] ? $gates($stripe) : {}}] {
     set gate [[lindex $point 2] getInst]
     set gated [[$gate findITerm GCLK] getNet]
@@ -193,7 +195,7 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
       lappend middle [pin_point [$gate findITerm CLK]]
     } elseif {[llength $registers] <= 2 * $::leaf_size} {
       foreach group [cluster $registers $::leaf_size [expr {40 * $::dbu}]] {
-        [lindex [drive $::leaf_buffer $group {*}[centre $group]] 2] connect $gated
+        [lindex [drive $::leaf_buffer $group $x $y] 2] connect $gated
       }
       lappend middle [pin_point [$gate findITerm CLK]]
     } else {
