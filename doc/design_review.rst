@@ -10,9 +10,10 @@ budgets) and S1 to S4 from a second read, all of whose cases held.
 The testbench runs named below pass at the commits given. The flow runs r01 (commit
 ed0abe0) and r02 (commit 49fd5c9) reached detailed placement, r06 (commit 5f676e0)
 was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was routed
-with the current clock tree, and r09 (flow at commit 1666379) went through a whole
-sign-off run with the current flow. Entries marked planned have not been run. R10 is
-missed on r09, by less than on r06.
+with the current clock tree, r09 (flow at commit 1666379) went through a whole
+sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
+in which only the clock slew at TT on one leaf stayed open. Entries marked planned have not
+been run.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
@@ -55,10 +56,11 @@ R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only           
      through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      setup clean and hold -25.0
      gated flops get no repair in the                 shift mode and one core period     ps at the core reset
      flow.                                            in the flow.                       synchronizer (its flow did
-                                                                                         not time it); on r09 every
-                                                                                         item passes (hold +6.3
-                                                                                         ps). Scan shift simulation
-                                                                                         on r03, r06 and r09
+                                                                                         not time it); on r09 and
+                                                                                         r10 every item passes (hold
+                                                                                         +8.4 ps on r10). Scan shift
+                                                                                         simulation on r03, r06, r09
+                                                                                         and r10
                                                                                          (``make scan-check``,
                                                                                          pass)
 R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
@@ -73,25 +75,26 @@ R8   A ring read of the 4-byte APS/PCC      minor     Three overhead banks rotat
      take 60 ns or more, and 2% of them               0 snapshots the last complete
      straddle the row-4 rewrite of a                  frame with one handshake.
      single bank.
-R9   A 135 um stripe with four macros       serious   Columns are sized by content and   r01 and r02 placement.
-     (47.9 um plus 16 um of halos) and                derived from the synthesized       Density per column is not
-     five even 14 um gaps leaves a 15 um              area. In r02 they are 17 um lane,  measured yet.
-     demap column, less than its flops                61.84 um demap, 10.01 um between
-     alone.                                           the banks and 17 um east.
+R9   A 135 um stripe with four macros       serious   Columns are sized by content and   r01 and r02 placement;
+     (47.9 um plus 16 um of halos) and                derived from the synthesized       ``make utilization`` on
+     five even 14 um gaps leaves a 15 um              area. In r02 they are 17 um lane,  r10's placement: demap
+     demap column, less than its flops                61.84 um demap, 10.01 um between   column 56.1%, the others
+     alone.                                           the banks and 17 um east.          25.0 to 36.9% (reported,
+                                                                                         not judged)
 R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on the M9     sign-off IR: 7.07% VDD,
      per bump at 50 um. The SRAMs alone               straps, a power estimate is        5.30% VSS on r06; 3.78%
-     are 1.3 W/mm2 and the block at least             stated, and the grid is finer      VDD, 3.55% VSS on r09 with
-     1.9 W/mm2, and the kit's recorded                over the client banks.             the register file grid and
-     2.7% at 1.6 W/mm2 scales to over 3%.                                                the M8 pitch fixed, still
-                                                                                         missed at the register
-                                                                                         files
+     are 1.3 W/mm2 and the block at least             stated, and the grid is finer      VDD, 3.55% VSS on r09;
+     1.9 W/mm2, and the kit's recorded                over the client banks and the      2.71% VDD, 2.27% VSS on
+     2.7% at 1.6 W/mm2 scales to over 3%.             register files, with M7 straps     r10 (pass)
+                                                      every 10.8 um.
 R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     the clock script at every
      leaf after the tree is built. A BUFx4            has a clock buffer of its own,     corner: SRAM pins within
      leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  the register spread on r08
      typical corner (limit 60 ps) and                 with the flops.                    at global route and on the
-     delays its flops by about 23 ps.                                                    r09 final database,
-                                                                                         extracted (core 276.9 to
-                                                                                         308.5 ps SS, pass)
+     delays its flops by about 23 ps.                                                    r09 and r10 final
+                                                                                         databases, extracted (r10
+                                                                                         core 272.6 to 316.6 ps SS,
+                                                                                         SRAM pins 283 to 305, pass)
 S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload`` (client frame
      The 10.31 Gb/s payload expanded by               descrambling, superblock           headers at bytes 0, 1, 3
      528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit    and 2 of the channel
@@ -108,8 +111,8 @@ S2   Pacing and step code at different      serious   The truncation remainder i
 S3   East-edge timing without insertion     serious   The output delay counts from the   sign-off output hold and
      delay. Data are due 462 ps after the             mean core clock arrival at the     setup of ``func`` at SS,
      port edge, and a 350 ps tree leaves              output registers, for setup and    TT and FF against the mean
-     94 ps. An output register 80 ps early            hold, and a project check will     arrival: pass on r06 and
-     fails hold at the PHY at FF, yet the             capture ``chan*`` with a clock     r09
+     94 ps. An output register 80 ps early            hold, and a project check will     arrival: pass on r06,
+     fails hold at the PHY at FF, yet the             capture ``chan*`` with a clock     r09 and r10
      block's check passes.                            delayed by the balanced latency
                                                       at each corner.
 S4   A status read of a lane held in        serious   The wait is bounded by the node's  ``ring`` (02 from a lane

@@ -6,10 +6,9 @@ have over 1.4 ns of slack in every run so far), from the last stage reached. Hol
 DRC are blank until a run reaches the clock tree and routing. For r06 the figures are sign-off's
 on its final database (hold is the shift-mode miss at the core reset pin, DRC the router's
 count), and for r08 they are from global route, with the count of its second detailed route.
-For r09 they are sign-off's (every timing item passed), with the router's DRC count.
+For r09 and r10 they are sign-off's (every timing item passed), with the router's DRC count.
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
-wrote on r09: the whole run on its first final database, with routing, drc and lvs renewed
-on its second.
+wrote on r10: one whole run on its final database, from the project's checkout.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -23,4 +22,5 @@ r06    5f676e0   whole sign-off         -5.8        -5.8        -25.0   0       
 r07    d796adf   global route           +10.8       0.0         +12.7   0         n/a     39,876 core                    r07_core_clock_trunk.rst
 r08    4f3c14e   detailed route         +1.5        0.0         +28.9   0         0       39,849 core                    r08_first_full_pass.rst
 r09    1666379   whole sign-off         +19.6       0.0         +6.3    0         0       97,257 / 39,849 core           r09_eco_and_signoff.rst
+r10    6959fe8   whole sign-off         +14.4       0.0         +8.4    0         0       97,039 / 39,849 core           r10_grid_and_clock_leaves.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

@@ -2,29 +2,29 @@
 
 `cbr_demap` is one slice of an OTN mapper chip: a four-lane constant-bit-rate client demapper. It takes four backplane lanes of 32-bit words (OTU2 with STM-64, OTU2e with FC-1200, or one OTU3 with STM-256 striped over all four lanes), frames and descrambles each lane on its own recovered clock, deskews bonded lanes, demaps each ODU and delivers each client on the east edge with a phase-interpolator step code. A register ring on the north edge configures it. It is built in ASAP7 with OpenROAD-flow-scripts for a 1.125 GHz core clock, with 16 SRAM macros.
 
-<img src="runs/r09_layout.png" alt="final database, run r09" width="240">
+<img src="runs/r10_layout.png" alt="final database, run r10" width="240">
 
-The design is **not signed off**. The RTL and the outline are frozen. Run r09 built the current flow from a clean folder, routed it to no router violation and took it through the ECO stage, the final stage, GDS and a whole `signoff run --record` in both modes: every timing item passed (setup +19.6 ps, hold +6.3 ps at sign-off), and so did gate-level simulation, crossings, equivalence, power and the macro, grid and placement checks. IR drop (3.78% VDD at the register files, limit 3%), slew on the scan_mode net (4 pins, 361.6 ps at SS), clock slew at TT (16 pins, 64.6 ps on one leaf) stay open in `signoff/pending`. That run also found that the ECO stage dropped the router's patches and that the GDS writer joined short wire ends. With both fixed in the flow, a second final stage passed every router rule (`signoff run --only routing,drc,lvs`) and a third passed LVS and DRC (`--only lvs,drc`); see `runs/r09_eco_and_signoff.rst`.
+The design is **not signed off**. The RTL and the outline are frozen. Run r10 built the current flow from a clean folder to GDS (commit 6959fe8, twelve threads) and `signoff run --record` (no --only) ran on its final database from this checkout: every check passed but one. Timing in both modes at SS, TT and FF (setup +14.4 ps, hold +8.4 ps), IR drop (2.71% VDD, 2.27% VSS), slew and load, routing, DRC, LVS, gate-level simulation, crossings, equivalence and power all passed. Open is the clock slew at TT on one core tree leaf (7 flop clock pins at 63.3 ps, limit 60), a clock gate's 32 registers on one leaf buffer; the tree now splits such gates (commit 8b11e70), not yet in a signed-off run. See `runs/r10_grid_and_clock_leaves.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +19.6 ps at sign-off (func and shift, SS, TT, FF all pass) | r09, flow at 1666379 |
-| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.2 ns, extracted (`make clock-report`) | r09 final database |
-| hold, func and shift | clean at SS and FF | +6.3 ps at sign-off; the shift-mode miss of r06 at the core reset synchronizer is gone | r09 |
-| core insertion delay, skew | at most 350 ps, 80 ps | 276.9 to 308.5 ps, 31.5 ps at SS; 186.3 to 218.9 ps at FF, extracted (`make clock-report` passes in both modes) | r09 final database |
-| lane insertion delay, skew | at most 350 ps, 80 ps | 118.9 to 142.1 ps, at most 22.5 ps skew at SS, extracted | r09 final database |
-| clock slew | sign-off's 60 ps at TT | 64.6 ps at 16 flop clock pins of one core tree leaf (missed, pending) | r09 sign-off |
-| signal slew | 320 ps | 361.6 ps at 4 loads of the scan_mode port buffer (missed, pending); r08 had 107 pins up to 498 ps | r09 sign-off |
-| Gray pointer buses | 500 ps, 200 ps spread | worst 178.9 ps, spread 57.1 ps at SS; 89.6 ps and 26.7 ps at FF, extracted (`make gray-report`) | r09 final database |
-| SLVT share | at most 25% of cells | 6.3% of 91,163 logic cells (`make slvt-share`) | r09 final database |
-| starting utilization | 53% | 53.3% at detailed placement, 55.8% on the final database (`make utilization`) | r09 |
-| static IR drop | at most 3% per rail | 3.78% VDD (26.5 mV), 3.55% VSS (24.8 mV), at the register files (missed, pending); r06 had 7.07% and 5.30% | r09 sign-off |
-| power | estimate 60 to 80 mW | 117.4 mW on the workload (sign-off, SRAMs at their stated power) | r09 sign-off |
-| DRC, LVS, router rules | clean | pass: router rules on the second final database (flow at c4483cd), LVS and DRC on the third (flow at c95e04f) | r09 |
-| gate-level simulation | every bench run on both netlists | 22 of 22 | r09 sign-off |
-| size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,275 synthesized cells; 97,257 instances on the final database (91,163 logic cells, 6,078 taps, 16 macros) | r09 |
+| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +14.4 ps at sign-off (func and shift, SS, TT, FF all pass) | r10, 6959fe8 |
+| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.2 ns, extracted (`make clock-report`) | r10 final database |
+| hold, func and shift | clean at SS and FF | +8.4 ps at sign-off | r10 |
+| core insertion delay, skew | at most 350 ps, 80 ps | 272.6 to 316.6 ps, 44.0 ps at SS; 186.4 to 219.1 ps at FF, extracted (`make clock-report` passes in both modes) | r10 final database |
+| lane insertion delay, skew | at most 350 ps, 80 ps | 117.9 to 165.2 ps, at most 42.0 ps skew at SS, extracted | r10 final database |
+| clock slew | sign-off's 60 ps at TT | 63.3 ps at 7 flop clock pins of one core tree leaf (missed, pending); r09 had 16 pins at 64.6 ps | r10 sign-off |
+| signal slew | 320 ps | pass, worst 226.7 ps at SS; r09 had 4 pins at 361.6 ps on the scan_mode net | r10 sign-off |
+| Gray pointer buses | 500 ps, 200 ps spread | worst 151.1 ps, spread 33.2 ps at SS; 78.1 ps and 16.6 ps at FF, extracted (`make gray-report`) | r10 final database |
+| SLVT share | at most 25% of cells | 6.6% of 90,945 logic cells (`make slvt-share`) | r10 final database |
+| starting utilization | 53% | 53.3% at detailed placement, 55.8% on the final database (`make utilization`) | r10 |
+| static IR drop | at most 3% per rail | pass: 2.71% VDD (19.0 mV), 2.27% VSS (15.9 mV), at the register files; r09 had 3.78% and 3.55% | r10 sign-off |
+| power | estimate 60 to 80 mW | 118.0 mW on the workload (sign-off, SRAMs at their stated power) | r10 sign-off |
+| DRC, LVS, router rules | clean | pass, all on one database (the deck on 84 of 416 windows, as sign-off draws them) | r10 sign-off |
+| gate-level simulation | every bench run on both netlists | 22 of 22 | r10 sign-off |
+| size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,275 synthesized cells; 97,039 instances on the final database (90,945 logic cells, 6,078 taps, 16 macros) | r10 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
 | testbench | every run passes, all runs under 40 s | 11 of 11 runs pass, 26.5 s of simulation | bench, f2e79e5 |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, f2e79e5 |
@@ -34,9 +34,9 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), timing at sign-off in both modes at SS, TT and FF, hand-off views (`make handoff`, all eight written from r09's second final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on the r09 final database.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), timing at sign-off in both modes at SS, TT and FF, hand-off views (`make handoff`, all eight written from r09's second final database), the power grid within the IR limit, slew and load within their limits, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on the r10 final database.
 
-Open: static IR drop at the four register files, the slew of the scan_mode net, the clock slew of one core tree leaf at TT, repairs that need new cells in the ECO stage (the router does not keep the untouched nets), and a whole sign-off run on one database of the current flow with every check on it (r09's routing was rerun on its second final database, lvs and drc on its third). Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: the clock slew of one core tree leaf at TT (a clock gate's 32 registers on one leaf buffer; the tree now splits such gates, not yet in a signed-off run), and repairs that need new cells in the ECO stage (the router does not keep the untouched nets). Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
