@@ -23,4 +23,5 @@ r07    d796adf   global route           +10.8       0.0         +12.7   0       
 r08    4f3c14e   detailed route         +1.5        0.0         +28.9   0         0       39,849 core                    r08_first_full_pass.rst
 r09    1666379   whole sign-off         +19.6       0.0         +6.3    0         0       97,257 / 39,849 core           r09_eco_and_signoff.rst
 r10    6959fe8   whole sign-off         +14.4       0.0         +8.4    0         0       97,039 / 39,849 core           r10_grid_and_clock_leaves.rst
+r11    b0592ca   clock tree, stopped    n/a         n/a         n/a     n/a       n/a     39,849 core                    r11_gate_leaves_trial.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
