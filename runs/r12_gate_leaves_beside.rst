@@ -36,12 +36,19 @@ constraints and no slew or load miss, so the ECO stage changed no cell.
 Whole sign-off run
 ------------------
 
-``signoff run signoff/cbr_demap.toml -D build=BUILD --record`` (no --only) started on the
-final database at 13:02 from the project's checkout. When this record was written it had
-passed lock, placement, size, structure, design, bench, grid, coverage, equiv, crossings,
-macros, parasitics, electrical, corners, slack (36 of 36 items) and lvs; ir, clocks, drc,
-gatesim, power, mutants and the rest were still running, and their outcome is not recorded
-here.
+``signoff run signoff/cbr_demap.toml -D build=BUILD --record`` (no --only) on the final
+database, from the project's checkout, in 34 minutes::
+
+    SIGNOFF FAIL cbr_demap (not signed off): 27 passed; failed: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+clocks failed only because its pending row had nothing left under it: every flop clock pin is
+within the 60 ps limit at TT, worst 44.0 ps in func and shift (r10: 63.3 ps). The row is
+removed. Every other check passed on this one database: slack (setup +20.1 ps, hold +8.3 ps),
+ir (2.71% VDD, 2.27% VSS), electrical (worst slew 222 ps at SS), routing, drc, lvs, gatesim
+(22 of 22), power (118.5 mW), crossings, equivalence, coverage, mutants and lock.
+``runs/signoff.csv`` holds the figures that this run wrote. With the row removed, no pending
+row of sign-off's remains; a run that shows SIGNOFF PASS has not been made yet.
 
 Project reports
 ---------------

@@ -2,20 +2,20 @@
 
 `cbr_demap` is one slice of an OTN mapper chip: a four-lane constant-bit-rate client demapper. It takes four backplane lanes of 32-bit words (OTU2 with STM-64, OTU2e with FC-1200, or one OTU3 with STM-256 striped over all four lanes), frames and descrambles each lane on its own recovered clock, deskews bonded lanes, demaps each ODU and delivers each client on the east edge with a phase-interpolator step code. A register ring on the north edge configures it. It is built in ASAP7 with OpenROAD-flow-scripts for a 1.125 GHz core clock, with 16 SRAM macros.
 
-<img src="runs/r10_layout.png" alt="final database, run r10" width="240">
+<img src="runs/r12_layout.png" alt="final database, run r12" width="240">
 
-The design is **not signed off**. The RTL and the outline are frozen. Run r10 built the current flow from a clean folder to GDS (commit 6959fe8, twelve threads) and `signoff run --record` (no --only) ran on its final database from this checkout: every check passed but one. Timing in both modes at SS, TT and FF (setup +14.4 ps, hold +8.4 ps), IR drop (2.71% VDD, 2.27% VSS), slew and load, routing, DRC, LVS, gate-level simulation, crossings, equivalence and power all passed. Open is the clock slew at TT on one core tree leaf (7 flop clock pins at 63.3 ps, limit 60), a clock gate's 32 registers on one leaf buffer; the tree now splits such gates (commit 8b11e70), not yet in a signed-off run. See `runs/r10_grid_and_clock_leaves.rst`.
+The design is **not signed off** yet: no run has shown SIGNOFF PASS. The RTL and the outline are frozen. Run r12 (commit 8b11e70, from r10's placement, twelve threads) took the current flow to GDS, and `signoff run --record` (no --only) on its final database from this checkout passed all 27 checks that apply; its verdict was FAIL only because the pending row for r10's clock slew miss had nothing left under it (worst 44.0 ps at TT, limit 60). That row is now removed, so no sign-off pending row remains. Run r10 (clean build at 6959fe8) had passed every check but that clock slew. See `runs/r12_gate_leaves_beside.rst` and `runs/r10_grid_and_clock_leaves.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +14.4 ps at sign-off (func and shift, SS, TT, FF all pass) | r10, 6959fe8 |
+| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +20.1 ps at sign-off (func and shift, SS, TT, FF all pass); r10 +14.4 ps | r12, 8b11e70 |
 | lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.2 ns, extracted (`make clock-report`) | r10 final database |
-| hold, func and shift | clean at SS and FF | +8.4 ps at sign-off | r10 |
+| hold, func and shift | clean at SS and FF | +8.3 ps at sign-off | r12 |
 | core insertion delay, skew | at most 350 ps, 80 ps | 272.6 to 316.6 ps, 44.0 ps at SS; 186.4 to 219.1 ps at FF, extracted (`make clock-report` passes in both modes) | r10 final database |
 | lane insertion delay, skew | at most 350 ps, 80 ps | 117.9 to 165.2 ps, at most 42.0 ps skew at SS, extracted | r10 final database |
-| clock slew | sign-off's 60 ps at TT | 63.3 ps at 7 flop clock pins of one core tree leaf (missed, pending); r09 had 16 pins at 64.6 ps | r10 sign-off |
+| clock slew | sign-off's 60 ps at TT | pass, worst 44.0 ps; r10 had 7 pins at 63.3 ps | r12 sign-off |
 | signal slew | 320 ps | pass, worst 226.7 ps at SS; r09 had 4 pins at 361.6 ps on the scan_mode net | r10 sign-off |
 | Gray pointer buses | 500 ps, 200 ps spread | worst 151.1 ps, spread 33.2 ps at SS; 78.1 ps and 16.6 ps at FF, extracted (`make gray-report`) | r10 final database |
 | SLVT share | at most 25% of cells | 6.6% of 90,945 logic cells (`make slvt-share`) | r10 final database |
@@ -36,7 +36,7 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), timing at sign-off in both modes at SS, TT and FF, hand-off views (`make handoff`, all eight written from r09's second final database), the power grid within the IR limit, slew and load within their limits, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on the r10 final database.
 
-Open: the clock slew of one core tree leaf at TT (a clock gate's 32 registers on one leaf buffer; the tree now splits such gates, not yet in a signed-off run), and repairs that need new cells in the ECO stage (the router does not keep the untouched nets). Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: a whole sign-off run that shows SIGNOFF PASS (r12's passed every check, with a stale pending row), the clock, scan and hand-off reports on r12's database (the other project figures are r10's), and repairs that need new cells in the ECO stage (the router does not keep the untouched nets). Open items stand in `signoff/pending`, the project's own under keys without a colon.
 
 ## Tools
 
