@@ -12,8 +12,8 @@ ed0abe0) and r02 (commit 49fd5c9) reached detailed placement, r06 (commit 5f676e
 was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was routed
 with the current clock tree, r09 (flow at commit 1666379) went through a whole
 sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
-in which only the clock slew at TT on one leaf stayed open. Entries marked planned have not
-been run.
+in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70) passed
+every check of its whole run. Entries marked planned have not been run.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
