@@ -12,8 +12,8 @@ ed0abe0) and r02 (commit 49fd5c9) reached detailed placement, r06 (commit 5f676e
 was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was routed
 with the current clock tree, r09 (flow at commit 1666379) went through a whole
 sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
-in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70) passed
-every check of its whole run. Entries marked planned have not been run.
+in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70)
+gave SIGNOFF PASS in a whole sign-off run.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
@@ -49,18 +49,22 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
      4-cycle core reset ends before the               zeroed only while both sides are   with every reset at its
      lane sees it.                                    in reset. Minimum lengths are 16   minimum length from
                                                       lane, 32 core and 16 ring cycles.  power-up (pass at
-                                                                                         f2e79e5). A random start
-                                                                                         state is planned.
+                                                                                         f2e79e5). Sign-off's
+                                                                                         gate-level simulation runs
+                                                                                         every bench run on both
+                                                                                         netlists from three random
+                                                                                         starts and from all ones
+                                                                                         (pass on r12).
 R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    sign-off ``shift`` timing
      case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  at SS, TT and FF: on r06
      through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      setup clean and hold -25.0
      gated flops get no repair in the                 shift mode and one core period     ps at the core reset
      flow.                                            in the flow.                       synchronizer (its flow did
-                                                                                         not time it); on r09 and
-                                                                                         r10 every item passes (hold
-                                                                                         +8.4 ps on r10). Scan shift
-                                                                                         simulation on r03, r06, r09
-                                                                                         and r10
+                                                                                         not time it); on r09, r10
+                                                                                         and r12 every item passes
+                                                                                         (hold +8.3 ps on r12).
+                                                                                         Scan shift simulation on
+                                                                                         r03, r06, r09, r10 and r12
                                                                                          (``make scan-check``,
                                                                                          pass)
 R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
@@ -85,16 +89,17 @@ R10  Static IR drop with one feed point     serious   Bumps are 16 um pads on th
      per bump at 50 um. The SRAMs alone               straps, a power estimate is        5.30% VSS on r06; 3.78%
      are 1.3 W/mm2 and the block at least             stated, and the grid is finer      VDD, 3.55% VSS on r09;
      1.9 W/mm2, and the kit's recorded                over the client banks and the      2.71% VDD, 2.27% VSS on
-     2.7% at 1.6 W/mm2 scales to over 3%.             register files, with M7 straps     r10 (pass)
+     2.7% at 1.6 W/mm2 scales to over 3%.             register files, with M7 straps     r10 and r12 (pass)
                                                       every 10.8 um.
 R11  A 25 fF SRAM clock pin hung on a flop  serious   Each of the 20 SRAM clock pins     the clock script at every
      leaf after the tree is built. A BUFx4            has a clock buffer of its own,     corner: SRAM pins within
      leaf at 46 fF slews 108 ps at the                built as a tree sink and balanced  the register spread on r08
      typical corner (limit 60 ps) and                 with the flops.                    at global route and on the
-     delays its flops by about 23 ps.                                                    r09 and r10 final
-                                                                                         databases, extracted (r10
-                                                                                         core 272.6 to 316.6 ps SS,
-                                                                                         SRAM pins 283 to 305, pass)
+     delays its flops by about 23 ps.                                                    r09, r10 and r12 final
+                                                                                         databases, extracted (r12
+                                                                                         core 291.2 to 320.3 ps SS,
+                                                                                         SRAM pins 299 to 313,
+                                                                                         pass)
 S1   FC-1200 taken as bare 513-bit blocks.  serious   GFP delineation, x^43              ``workload`` (client frame
      The 10.31 Gb/s payload expanded by               descrambling, superblock           headers at bytes 0, 1, 3
      528/513 gives 10.61 Gb/s, not 10.52.             extraction, expansion to 66-bit    and 2 of the channel
@@ -111,10 +116,11 @@ S2   Pacing and step code at different      serious   The truncation remainder i
 S3   East-edge timing without insertion     serious   The output delay counts from the   sign-off output hold and
      delay. Data are due 462 ps after the             mean core clock arrival at the     setup of ``func`` at SS,
      port edge, and a 350 ps tree leaves              output registers, for setup and    TT and FF against the mean
-     94 ps. An output register 80 ps early            hold, and a project check will     arrival: pass on r06,
-     fails hold at the PHY at FF, yet the             capture ``chan*`` with a clock     r09 and r10
-     block's check passes.                            delayed by the balanced latency
-                                                      at each corner.
+     94 ps. An output register 80 ps early            hold. That is the capture of       arrival: pass on r06, r09,
+     fails hold at the PHY at FF, yet the             ``chan*`` at the client PHY with   r10 and r12
+     block's check passes.                            a clock delayed by the balanced
+                                                      latency at each corner, so
+                                                      sign-off's port timing covers it.
 S4   A status read of a lane held in        serious   The wait is bounded by the node's  ``ring`` (02 from a lane
      reset. No acknowledge returns, the               delay and answered with status     or core in reset, and for
      reply is undefined, and a late                   02. No new request starts while a  two reads cut by a core

@@ -469,8 +469,8 @@ counted at the area of its scan twin. The width is the square root of the core a
 over 1.6, floored to the site, and the height is four stripes snapped to the row.
 In r02 this gave a core of 157.79 um x 252.72 um (39,876 um2, 52.9% utilized after
 placement), four stripes of 63.18 um and a die of 159.95 um x 254.88 um with a
-1.08 um margin. The outline of r01 was 177.39 um x 284.04 um. The outline is fixed
-at RTL freeze, which has not been declared.
+1.08 um margin. The outline of r01 was 177.39 um x 284.04 um. Since RTL freeze the
+outline is fixed (see RTL freeze below).
 
 Stripes and columns
 ~~~~~~~~~~~~~~~~~~~

@@ -33,8 +33,8 @@ The detailed route converged to no violation in 1 h 24 min at twelve threads (23
 With extracted parasitics the routed database read setup +20.1 ps and hold +8.2 ps in the flow
 constraints and no slew or load miss, so the ECO stage changed no cell.
 
-Whole sign-off run
-------------------
+Whole sign-off runs
+-------------------
 
 ``signoff run signoff/cbr_demap.toml -D build=BUILD --record`` (no --only) on the final
 database, from the project's checkout, in 34 minutes::
@@ -43,20 +43,51 @@ database, from the project's checkout, in 34 minutes::
     antenna, rebuilt, levels, faults, record
 
 clocks failed only because its pending row had nothing left under it: every flop clock pin is
-within the 60 ps limit at TT, worst 44.0 ps in func and shift (r10: 63.3 ps). The row is
-removed. Every other check passed on this one database: slack (setup +20.1 ps, hold +8.3 ps),
-ir (2.71% VDD, 2.27% VSS), electrical (worst slew 222 ps at SS), routing, drc, lvs, gatesim
-(22 of 22), power (118.5 mW), crossings, equivalence, coverage, mutants and lock.
-``runs/signoff.csv`` holds the figures that this run wrote. With the row removed, no pending
-row of sign-off's remains; a run that shows SIGNOFF PASS has not been made yet.
+within the 60 ps limit at TT, worst 44.0 ps in func and shift (r10: 63.3 ps). The row was
+removed at ad02312, and the same command ran again on the same database from the checkout at
+813a1c9, whose flow, constraints and sign-off configuration equal 8b11e70's (only documents,
+``signoff/pending`` and ``runs/signoff.csv`` differ), in 34 minutes::
+
+    SIGNOFF PASS cbr_demap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record
+
+==================  ==========================================================================
+check               result of the second run
+==================  ==========================================================================
+slack               36 of 36 items, setup +20.1 ps, hold +8.3 ps, func and shift at SS, TT, FF
+clocks              40 of 40 items, worst flop clock pin slew 44.0 ps at TT (limit 60)
+electrical          13 of 13 items, worst slew 0.222 ns at SS (limit 0.32), load 14.53 fF
+ir                  VDD 2.71% (19.0 mV), VSS 2.27% (15.9 mV), limit 3%
+power               118.5 mW on the workload (SRAMs at their stated power, an estimate)
+routing, drc, lvs   5, 3 and 7 items, all passed
+gatesim             22 of 22 runs on the synthesized and the final netlist
+==================  ==========================================================================
+
+It wrote the same figures to ``runs/signoff.csv`` as the first run. This is the project's
+first SIGNOFF PASS. Note that r12's database was built from r10's placement, so its
+synthesis, floorplan and placement came from the flow at 6959fe8, which differs from
+8b11e70's only in the clock tree hook and the utilization report.
 
 Project reports
 ---------------
 
-* ``make gray-report``: PASS, worst 150.7 ps and spread 32.4 ps at SS (lane 3 read bus),
-  extracted.
+All ran on r12's final database with extracted parasitics, from the r12 checkout.
+
+* ``make gray-report``: PASS, worst 150.7 ps and spread 32.4 ps at SS (lane 3 read bus).
 * ``make slvt-share``: PASS, 7.3% of 92,850 logic cells.
 * ``make utilization``: PASS, 56.4% on the final database (16,775 buffers against r10's 14,870).
+* ``make clock-report CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted``: PASS in func and shift
+  at both corners. The tree's worst slew is 140.4 ps at SS, at the input of one core tree
+  buffer (reported, not judged)::
 
-``make clock-report``, ``make scan-check`` and ``make handoff`` were not run on this database
-when this record was written.
+      clock      corner  sinks   min_ps   max_ps  skew_ps    free_ps   gated_ps    sram_ps
+      core_clk   slow    20104    291.2    320.3     29.1    292-318    291-320    299-313
+      lane1_clk  slow      436    123.3    165.5     42.2    123-132    132-165    138-138
+      ring_clk   slow      410    159.6    170.8     11.2    160-171          -          -
+      core_clk   fast    20104    193.4    221.0     27.5    202-221    193-220    208-217
+
+  The core clock reaches its sinks 18.6 ps later than r10's (272.6 to 316.6 ps at SS), and
+  its skew is 15 ps smaller. The other lanes lie within lane 1's range.
+* ``make scan-check SCAN_STAGE=6_final``: SCAN SHIFT PASS on all 13 chains.
+* ``make handoff``: all eight views written (GDS, LEF, netlist, SPEF, a Liberty model per
+  corner and the two mode constraints).

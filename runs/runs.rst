@@ -9,7 +9,8 @@ count), and for r08 they are from global route, with the count of its second det
 For r09, r10 and r12 they are sign-off's (every timing item passed), with the router's DRC
 count.
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
-wrote on r12: one whole run on its final database, from the project's checkout.
+wrote on r12: one whole run on its final database, from the project's checkout. Its second
+whole run gave SIGNOFF PASS.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -25,5 +26,5 @@ r08    4f3c14e   detailed route         +1.5        0.0         +28.9   0       
 r09    1666379   whole sign-off         +19.6       0.0         +6.3    0         0       97,257 / 39,849 core           r09_eco_and_signoff.rst
 r10    6959fe8   whole sign-off         +14.4       0.0         +8.4    0         0       97,039 / 39,849 core           r10_grid_and_clock_leaves.rst
 r11    b0592ca   clock tree, stopped    n/a         n/a         n/a     n/a       n/a     39,849 core                    r11_gate_leaves_trial.rst
-r12    8b11e70   whole sign-off         +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r12_gate_leaves_beside.rst
+r12    8b11e70   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r12_gate_leaves_beside.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

@@ -4,27 +4,27 @@
 
 <img src="runs/r12_layout.png" alt="final database, run r12" width="240">
 
-The design is **not signed off** yet: no run has shown SIGNOFF PASS. The RTL and the outline are frozen. Run r12 (commit 8b11e70, from r10's placement, twelve threads) took the current flow to GDS, and `signoff run --record` (no --only) on its final database from this checkout passed all 27 checks that apply; its verdict was FAIL only because the pending row for r10's clock slew miss had nothing left under it (worst 44.0 ps at TT, limit 60). That row is now removed, so no sign-off pending row remains. Run r10 (clean build at 6959fe8) had passed every check but that clock slew. See `runs/r12_gate_leaves_beside.rst` and `runs/r10_grid_and_clock_leaves.rst`.
+The design is signed off on run r12: `signoff run signoff/cbr_demap.toml --record` (no --only) on r12's final database gave **SIGNOFF PASS** (28 checks passed, none pending), and every project report passes on that database. r12 was built at commit 8b11e70 from r10's placement (clean build at 6959fe8) with twelve threads, and the sign-off ran from this checkout at 813a1c9, whose flow and configuration equal 8b11e70's. See `runs/r12_gate_leaves_beside.rst`. A `make signoff NUM_CORES=12` from a clean checkout, which rebuilds the design in one command, has not yet been recorded.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +20.1 ps at sign-off (func and shift, SS, TT, FF all pass); r10 +14.4 ps | r12, 8b11e70 |
-| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.2 ns, extracted (`make clock-report`) | r10 final database |
+| core_clk setup | 1.125 GHz, WNS >= 0 at sign-off | +20.1 ps at sign-off (func and shift, SS, TT, FF all pass) | r12, 8b11e70 |
+| lane clocks, ring clock | 346.8 MHz, 200 MHz | over +1.2 ns at SS, extracted (`make clock-report`) | r12 |
 | hold, func and shift | clean at SS and FF | +8.3 ps at sign-off | r12 |
-| core insertion delay, skew | at most 350 ps, 80 ps | 272.6 to 316.6 ps, 44.0 ps at SS; 186.4 to 219.1 ps at FF, extracted (`make clock-report` passes in both modes) | r10 final database |
-| lane insertion delay, skew | at most 350 ps, 80 ps | 117.9 to 165.2 ps, at most 42.0 ps skew at SS, extracted | r10 final database |
+| core insertion delay, skew | at most 350 ps, 80 ps | 291.2 to 320.3 ps, 29.1 ps skew at SS; 193.4 to 221.0 ps at FF, extracted (`make clock-report` passes in both modes); SRAM clock pins 299 to 313 ps at SS | r12 |
+| lane insertion delay, skew | at most 350 ps, 80 ps | 118.4 to 165.5 ps, at most 42.2 ps skew at SS, extracted | r12 |
 | clock slew | sign-off's 60 ps at TT | pass, worst 44.0 ps; r10 had 7 pins at 63.3 ps | r12 sign-off |
-| signal slew | 320 ps | pass, worst 226.7 ps at SS; r09 had 4 pins at 361.6 ps on the scan_mode net | r10 sign-off |
-| Gray pointer buses | 500 ps, 200 ps spread | worst 151.1 ps, spread 33.2 ps at SS; 78.1 ps and 16.6 ps at FF, extracted (`make gray-report`) | r10 final database |
-| SLVT share | at most 25% of cells | 6.6% of 90,945 logic cells (`make slvt-share`) | r10 final database |
-| starting utilization | 53% | 53.3% at detailed placement, 55.8% on the final database (`make utilization`) | r10 |
-| static IR drop | at most 3% per rail | pass: 2.71% VDD (19.0 mV), 2.27% VSS (15.9 mV), at the register files; r09 had 3.78% and 3.55% | r10 sign-off |
-| power | estimate 60 to 80 mW | 118.0 mW on the workload (sign-off, SRAMs at their stated power) | r10 sign-off |
-| DRC, LVS, router rules | clean | pass, all on one database (the deck on 84 of 416 windows, as sign-off draws them) | r10 sign-off |
-| gate-level simulation | every bench run on both netlists | 22 of 22 | r10 sign-off |
-| size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,275 synthesized cells; 97,039 instances on the final database (90,945 logic cells, 6,078 taps, 16 macros) | r10 |
+| signal slew | 320 ps | pass, worst 222 ps at SS; r09 had 4 pins at 361.6 ps on the scan_mode net | r12 sign-off |
+| Gray pointer buses | 500 ps, 200 ps spread | worst 150.7 ps, spread 32.4 ps at SS, extracted (`make gray-report`) | r12 |
+| SLVT share | at most 25% of cells | 7.3% of 92,850 logic cells (`make slvt-share`) | r12 |
+| starting utilization | 53% | 53.3% at detailed placement, 56.4% on the final database (`make utilization`) | r10 placement, r12 final |
+| static IR drop | at most 3% per rail | pass: 2.71% VDD (19.0 mV), 2.27% VSS (15.9 mV), at the register files; r09 had 3.78% and 3.55% | r12 sign-off |
+| power | estimate 60 to 80 mW | 118.5 mW on the workload (sign-off, SRAMs at their stated power) | r12 sign-off |
+| DRC, LVS, router rules | clean | pass, all on one database (the deck on 84 of the die's 416 windows, as sign-off draws them; its 85,453 markers in 17 rules that stock blocks also break are not judged) | r12 sign-off |
+| gate-level simulation | every bench run on both netlists | 22 of 22 | r12 sign-off |
+| size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,259 synthesized cells; 98,944 instances on the final database (92,850 logic cells, 6,078 taps, 16 macros) | r12 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
 | testbench | every run passes, all runs under 40 s | 11 of 11 runs pass, 26.5 s of simulation | bench, f2e79e5 |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, f2e79e5 |
@@ -34,9 +34,9 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), timing at sign-off in both modes at SS, TT and FF, hand-off views (`make handoff`, all eight written from r09's second final database), the power grid within the IR limit, slew and load within their limits, 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on the r10 final database.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), the whole sign-off in both modes at SS, TT and FF (SIGNOFF PASS on r12), hand-off views (`make handoff`, all eight written from r12's final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on r12's final database.
 
-Open: a whole sign-off run that shows SIGNOFF PASS (r12's passed every check, with a stale pending row), the clock, scan and hand-off reports on r12's database (the other project figures are r10's), and repairs that need new cells in the ECO stage (the router does not keep the untouched nets). Open items stand in `signoff/pending`, the project's own under keys without a colon.
+Open: repairs that need new cells in the ECO stage (the router does not keep the untouched nets), which stand in `signoff/pending` under a key of the project's own, and a recorded `make signoff` from a clean checkout.
 
 ## Tools
 
