@@ -129,7 +129,8 @@
       "+test=resets_all",
       "+test=ring",
       "+test=framing",
-      "+test=rate_loop"
+      "+test=rate_loop",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

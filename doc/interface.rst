@@ -418,7 +418,8 @@ read through the handshake.
 Offset  Register           Access  Reset  Bits
 ======  =================  ======  =====  ==========================================================
 +0      LANE_STATUS        RO      02     0 in frame, 1 OOF (not in frame), 2 LOF, 5:4 logical lane
-                                          m (bonded)
+                                          m, taken from the MFAS in either mode and used only
+                                          when bonded
 +1      OOF_COUNT          RO      00     OOF events
 +2      FAS_ERR_COUNT      RO      00     errored FAS in frame
 +3      EB_OVERFLOW_COUNT  RO      00     lane words dropped at a full elastic buffer

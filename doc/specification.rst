@@ -655,7 +655,8 @@ hunt while the channels are configured.
 A channel's checker takes the first start candidate that matches 128 output bits and
 descrambles FC-1200 output from zero history. Only a disturbance that the run causes
 itself (a reset, a loss of frame, or a lane that carries another lane's words) may
-move the output to a later candidate. In every cycle the testbench also holds the
+move the output to a later candidate, or to an earlier one where the run replays a
+lane file (``reset_sweep``). In every cycle the testbench also holds the
 outputs to the port rules. Data keeps its last word between valids, the step code
 stays 0 before reading starts and moves at most once in 256 cycles, valids never
 outrun a pacer model (P += NOMINAL + 8 x code), a disabled channel gives no valid,
@@ -727,7 +728,75 @@ framing       framing          OOF and FAS error counts against a reference     
                                at its errored FAS frame and the next)
 rate_loop     workload lane 0  lanes at +100 and -1,900 ppm, with the step code    pass
                                trend over 16,000 core cycles compared
+reset_sweep   stm64_jc         lane, core and all resets at minimum length,        pass
+                               started in every core cycle of a pointer transfer
+                               (see below), each lane and core reset cutting a
+                               status read at another ring cycle of its
+                               handshake, and a read in the first ring cycle
+                               after each reset
 ============  ===============  ==================================================  ======
+
+In ``reset_sweep`` the lanes run at 1 ns between resets and at their own period
+(2.988 ns on lanes 0 and 1, 2.884 ns on lanes 2 and 3) from shortly before each
+reset until it ends, so every reset has its minimum length at a clock inside the
+range. A start is counted from the edge at which the testbench drives a chosen lane
+word. That word is written into the elastic buffer on the seventh lane edge, the core
+sees its write pointer and reads it three to four core cycles later, and the read
+pointer is back on the lane side by the tenth edge. With the three lane edges that a
+lane reset needs to stop the writer and one cycle of margin, we take the transfer
+window to be 14 lane cycles (45 to 47 core cycles). Every lane cycle of the window
+holds the next word at the same stage. Starts that lie less than one core cycle
+apart across a whole lane cycle therefore place a reset edge in every core cycle of
+the window.
+
+============  =====  =====================================================  =========================
+Reset         Count  Starts                                                 Read cut by the reset
+============  =====  =====================================================  =========================
+lane alone    20     lane N at 12N + 0.75k core cycles after a word of its  LANE_STATUS of that lane,
+                     own (k = 0 to 4), the lanes in turn                    ring cycles 0 to 19
+core alone    8      12 core cycles after the frame alignment word of lane  CHAN_STATUS of channel 0,
+                     0 or lane 2 in turn, then one lane cycle and 0.84      ring cycles 5 to 12
+                     core cycles later at each turn of that lane
+all together  5      26 + 0.75k core cycles after a word of lane 0 and,     none (ring reset)
+                     within 0.06 core cycles, after a word of lane 2
+============  =====  =====================================================  =========================
+
+Lanes 0 and 1, and lanes 2 and 3, share their edges through the core and all-reset
+sweeps, so those starts hold for all four lanes. Within a lane cycle the starts of
+each lane lie at most 0.84 core cycles apart for each kind of reset. A ring cycle
+counts from the edge after which the testbench drives the first byte of the read.
+
+After a lane reset the lane replays its file from the frame before its first
+IN_FRAME word, and a core reset makes every lane step back by whole frames, which
+keeps it in frame. The checks are:
+
+* After each reset every channel must resume at a start candidate and match from
+  there. The core reset starts follow the frame alignment word of lane 0 or 2
+  through its transfer, so its channel must wait for the next frame. A reader that
+  kept a stale word would start it early.
+* A read cut by the reset returns the value before or after the reset with status
+  01, or 00 with status 02. The last answer of the domain before the reset
+  (EB_OVERFLOW_COUNT 00, or FILL) is no such value, so a stale answer shows.
+* The read in the first ring cycle after the reset returns 01 and the reset value
+  (LANE_STATUS 02, CHAN_STATUS 00, or 01 once lane 0 has driven a frame alignment
+  word after the reset began), and no reply follows it.
+* At the end every lane is in frame with zero counters, including
+  EB_OVERFLOW_COUNT, which is also read before each lane reset.
+
+Reads cut at ring cycles 0 to 10 of a lane read and 5 to 10 of a core read returned
+02, and later ones the value before the reset. Every read in the first ring cycle
+after a reset returned 01 with the reset value.
+
+``reset_sweep`` came after the sign-off run below. In three bench checks of all
+twelve runs (``signoff run --only lock,design,bench``, once with ``mutants``) every
+run passed, ``reset_sweep`` took 6.9 to 8.4 s and the twelve runs 25.9 to 30.3 s of
+simulation. Coverage stayed at 1,227 of 1,235 lines and 549 of 552 branches, and the
+mutant check caught 29 of 30 and 18 of 20 of its mutants, the same three surviving
+as below. On a scratch copy of the RTL
+whose elastic-buffer reader does not discard after a core reset, ``reset_sweep``
+failed while ``resets_alone`` and ``resets_all`` passed::
+
+    BENCH FAIL reset_sweep: read of 090 in the first ring cycle after the reset returned 01 status 01 at 21938.6 ns
 
 All eleven runs pass in the sign-off run on the content of commit f2e79e5
 (``signoff run --only lock,design,bench,coverage,mutants``), which gave the figures
@@ -775,7 +844,14 @@ to 4 (channels 0 and 2, control logic)    late, behind four stale words, and the
 
 Known weaknesses:
 
-* ``resets_all`` starts from running traffic, not from a random start state.
+* ``resets_all`` and ``reset_sweep`` start from running traffic, not from a random
+  start state. Sign-off's gate-level simulation runs every run from three random
+  starts and from all ones.
+* ``reset_sweep`` runs in independent mode on STM-64 lanes only. Its all-reset starts
+  are not timed from a frame alignment word, so a stale word from before such a
+  reset shows only if it starts a frame. A lane reset that zeroes the write pointer
+  alone passes the run, because the reader discards up to the zeroed pointer as
+  this specification allows.
 * The bonded justification counters and REALIGN_COUNT are checked against lower
   bounds, not exact counts.
 * The reads cut by a core reset and the release of lane 3 with its FAS word on the
@@ -783,9 +859,12 @@ Known weaknesses:
   node's delay or the lane timing changes.
 * Lanes lock at 1 ns (900 ps in ``stress``), outside the lane clock range of 334.7
   to 346.8 MHz. Only ``workload``, ``stm64_jc``, ``bonded_b``, ``bonded_c``,
-  ``resets_alone`` and ``rate_loop`` then move to rates inside the range.
-* Gate-level simulation ran in sign-off on the synthesized and the r06 final netlist
-  (22 of 22 runs) and on the r08 clock tree netlist. It holds ``scan_en`` at 0.
+  ``resets_alone`` and ``rate_loop`` then move to rates inside the range, and
+  ``reset_sweep`` around each reset.
+* Gate-level simulation ran in sign-off on the synthesized and the r06, r10 and r12
+  final netlists (22 of 22 items, the eleven runs before ``reset_sweep``, each from
+  three random starts and from all ones) and on the r08 clock tree netlist. It holds
+  ``scan_en`` at 0.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.

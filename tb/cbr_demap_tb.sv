@@ -160,6 +160,9 @@ module cbr_demap_tb;
   int          lane_switch [4];
   int          lane_fast_from [4];
   int          lane_fast_until [4];
+  logic [3:0]  lane_slow;               // own period whatever the word
+  int          jump_word [4];
+  int          jump_count [4];
   real         lock_period;             // lanes run at this period until they lock
   logic [3:0]  lane_loaded;
   real         lane_period [4];
@@ -185,6 +188,9 @@ module cbr_demap_tb;
       .switch_word        (lane_switch[lane]),
       .fast_from          (lane_fast_from[lane]),
       .fast_until         (lane_fast_until[lane]),
+      .slow               (lane_slow[lane]),
+      .jump_word          (jump_word[lane]),
+      .jump_count         (jump_count[lane]),
       .load               (lane_load),
       .drive              (lane_drive[lane]),
       .clk                (lane_clk[lane]),
@@ -221,6 +227,7 @@ module cbr_demap_tb;
   logic [3:0]  awaiting_resync;
   int          arm_count [4];
   logic [3:0]  arm_skip;
+  logic [3:0]  arm_restart;
   int          start_index [4];
   longint      start_position [4];
   longint      resync_position [4];
@@ -241,6 +248,7 @@ module cbr_demap_tb;
       .check              (channels_used[channel] && resets_acted),
       .arm_count          (arm_count[channel]),
       .arm_skip           (arm_skip[channel]),
+      .arm_restart        (arm_restart[channel]),
       .loaded             (checker_loaded[channel]),
       .locked             (locked[channel]),
       .start_index        (start_index[channel]),
@@ -471,6 +479,7 @@ module cbr_demap_tb;
     always @(posedge lane_clk[lane]) begin
       if (arm_word[lane] >= 0 && lane_index[lane] >= arm_word[lane]) begin
         arm_skip[lane] = arm_word_skip[lane];
+        arm_restart[lane] = 1'b0;
         arm_count[lane]++;
         arm_word[lane] = -1;
       end
@@ -663,6 +672,7 @@ module cbr_demap_tb;
     for (int channel = 0; channel < 4; channel++) begin
       if (mask[channel]) begin
         arm_skip[channel] = skip;
+        arm_restart[channel] = 1'b0;
         arm_count[channel]++;
       end
     end
@@ -1319,6 +1329,355 @@ module cbr_demap_tb;
     check_minimum_words(minimum_words);
   endtask
 
+  // RESET SWEEP
+
+  // Lanes run at 1 ns, with NOMINAL to match, and at their own period around
+  // each reset, so that every reset has its minimum length at a clock inside
+  // the lane range. A lane reset makes the lane replay its file from the
+  // frame before its first IN_FRAME word, and a core reset makes every lane
+  // step back by whole frames. Either way a checker may return to an earlier
+  // start candidate.
+  localparam real RING_FIRST_EDGE = 3.6;
+  localparam real RING_PERIOD     = 5.0;
+  localparam real CORE_FIRST_EDGE = 0.3;
+
+  realtime last_drive [4];
+  realtime frame_start_drive [4];
+  int      replay_first [4];
+
+  // lane_index still holds the word being driven, as it changes after the edge
+  for (genvar lane = 0; lane < 4; lane++) begin : drive_edges
+    initial frame_start_drive[lane] = 0.0;
+    always @(posedge lane_clk[lane]) begin
+      last_drive[lane] = $realtime;
+      if (lane_drive[lane] && frame_position(lane) == 0)
+        frame_start_drive[lane] = $realtime;
+    end
+  end
+
+  task automatic arm_restart_channels(input logic [3:0] mask);
+    arm_channels(mask, 1'b0);
+    arm_restart |= mask;
+  endtask
+
+  function automatic int frame_position(input int lane);
+    return ((lane_index[lane] - in_frame_word[lane]) % FRAME_WORDS + FRAME_WORDS) % FRAME_WORDS;
+  endfunction
+
+  task automatic wait_frame_position(input int lane, input int position);
+    while (frame_position(lane) != position)
+      @(posedge lane_clk[lane]);
+  endtask
+
+  function automatic real phase_after(input realtime moment, input realtime edge_time, input real period);
+    return moment - edge_time - period * $floor((moment - edge_time) / period);
+  endfunction
+
+  // A reset pin that changes on the edge of the clock that samples it would
+  // race with that edge in simulation. Lane edges are predicted from the
+  // last one, which holds while every lane runs at its own period.
+  function automatic realtime clear_of_edges(input realtime start);
+    realtime moved;
+    moved = start;
+    for (int pass = 0; pass < 4; pass++) begin
+      if (phase_after(moved, CORE_FIRST_EDGE, core_period) < 0.01 || phase_after(moved, CORE_FIRST_EDGE, core_period) > core_period - 0.01)
+        moved += 0.02;
+      for (int lane = 0; lane < 4; lane++)
+        if (lane_slow[lane] && (phase_after(moved, last_drive[lane], lane_period[lane]) < 0.01
+                                || phase_after(moved, last_drive[lane], lane_period[lane]) > lane_period[lane] - 0.01))
+          moved += 0.02;
+    end
+    return moved;
+  endfunction
+
+  // Core cycles from the last word that each lane drove, at the moment given.
+  function automatic string lane_phases(input realtime moment);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++)
+      text = {text, $sformatf(" %0.2f", phase_after(moment, last_drive[lane], lane_period[lane]) / core_period)};
+    return text;
+  endfunction
+
+  // Returns a start that lies the given number of core cycles after the
+  // drive edge of the next frame alignment word of a lane, which must be
+  // between 20 and 100 words ahead and running at its own period.
+  task automatic frame_start_time(input int lane, input real core_cycles, output realtime start, output int word);
+    realtime edge_time;
+    int      ahead;
+
+    repeat (3) @(posedge lane_clk[lane]);
+    edge_time = $realtime;
+    #0.01;
+    ahead = (FRAME_WORDS + 1 - frame_position(lane)) % FRAME_WORDS;
+    if (ahead < 20 || ahead > 100)
+      fail($sformatf("lane %0d is %0d words from its frame alignment word", lane, ahead));
+    word = lane_index[lane] - 1 + ahead;
+    start = clear_of_edges(edge_time + real'(ahead) * lane_period[lane] + core_cycles * core_period + 0.02);
+  endtask
+
+  // Finds a start that lies the given number of core cycles after the drive
+  // edge of a word of lane 0, and within 0.06 core cycles of the same offset
+  // after a word of lane 2. The two lanes run at 334.7 and 346.8 MHz, so
+  // their edges slide past each other by 0.104 ns per cycle.
+  task automatic paired_start(input real core_cycles, input int ahead, output realtime start, output int word);
+    realtime edge_time;
+    real     offset;
+    real     target;
+    real     error;
+
+    @(posedge lane_clk[0]);
+    edge_time = $realtime;
+    #0.01;
+    offset = core_cycles * core_period + 0.02;
+    target = offset - lane_period[2] * $floor(offset / lane_period[2]);
+    for (int cycle = ahead; cycle < ahead + 60; cycle++) begin
+      start = edge_time + real'(cycle) * lane_period[0] + offset;
+      error = phase_after(start, last_drive[2], lane_period[2]) - target;
+      if (error > 0.5 * lane_period[2])
+        error -= lane_period[2];
+      if (error < -0.5 * lane_period[2])
+        error += lane_period[2];
+      if (error > -0.06 * core_period && error < 0.06 * core_period) begin
+        word = lane_index[0] - 1 + cycle;
+        start = clear_of_edges(start);
+        return;
+      end
+    end
+    fail("no start fits the drive edges of lanes 0 and 2");
+  endtask
+
+  task automatic read_packet(input logic [9:0] address, output logic [9:0] script [$]);
+    script = '{{2'b11, 8'h00}, {2'b11, {6'h00, address[9:8]}}, {2'b11, address[7:0]}, {2'b11, 8'h00}, {2'b11, 8'h00},
+               {2'b10, 8'h00}};
+  endtask
+
+  // Resets a lane (target 0 to 3) or the core (target -1) for its minimum
+  // length from the given start. A status read of the same domain starts a
+  // number of ring cycles before the reset, and another read starts in the
+  // first ring cycle after the reset ends.
+  task automatic sweep_reset(input int target, input realtime start, input int ring_cycles, input string what);
+    logic [9:0] address;
+    logic [9:0] cut_read [$];
+    logic [9:0] next_read [$];
+    logic [7:0] cut_reply [5];
+    logic [7:0] next_reply [5];
+    realtime    packet_time;
+    real        length;
+    logic       cut_correct;
+    logic       next_correct;
+    string      phases;
+
+    address = target >= 0 ? lane_register(target, LANE_STATUS) : channel_status(0, CHAN_STATUS);
+    length = target >= 0 ? 16.0 * lane_period[target] : 32.0 * core_period;
+    read_packet(address, cut_read);
+    read_packet(address, next_read);
+    packet_time = RING_FIRST_EDGE
+                  + RING_PERIOD * $floor((start - RING_PERIOD * real'(ring_cycles) - RING_FIRST_EDGE) / RING_PERIOD);
+    if (packet_time - 1.0 < $realtime)
+      fail($sformatf("the read for ring cycle %0d would start in the past", ring_cycles));
+
+    ring.flush();
+    fork
+      begin
+        #(packet_time - 1.0 - $realtime);
+        ring.play(cut_read);
+      end
+      begin
+        #(start - $realtime);
+        phases = lane_phases(start);
+        if (target >= 0) begin
+          lane_rst_n[target] = 1'b0;
+          #(0.5 * length);
+          jump_word[target] = replay_first[target];
+          jump_count[target]++;
+          #(0.5 * length);
+          lane_rst_n[target] = 1'b1;
+        end else begin
+          core_rst_n = 1'b0;
+          #(4.4);
+          rewind_lanes();
+          #(length - 4.4);
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    ring.play(next_read);
+    ring.wait_reply(cut_reply);
+    ring.wait_reply(next_reply);
+
+    // Bits 5:4 of LANE_STATUS hold MFAS bits in independent operation.
+    if (target >= 0)
+      cut_correct = cut_reply[4] == DONE ? (cut_reply[3] & 8'hCF) == 8'h01 || cut_reply[3] == 8'h02 : cut_reply[3] == 8'h00;
+    else
+      cut_correct = cut_reply[4] == DONE ? (cut_reply[3] & 8'hF3) == 8'h21 || cut_reply[3] == 8'h00 : cut_reply[3] == 8'h00;
+    $display("reset_sweep: %s reset at %0.2f ns, %s, ring cycle %0d of a read (%02h status %02h), next read %02h status %02h, lane phases%s",
+             target >= 0 ? $sformatf("lane %0d", target) : "core", start, what, ring_cycles,
+             cut_reply[3], cut_reply[4], next_reply[3], next_reply[4], phases);
+    if (!cut_correct || (cut_reply[4] != DONE && cut_reply[4] != UNAVAILABLE))
+      fail($sformatf("read of %03h cut by the reset returned %02h status %02h", address, cut_reply[3], cut_reply[4]));
+    // Channel 0 may have started on a frame alignment word driven after the
+    // reset began, but not on one from before.
+    if (target >= 0)
+      next_correct = next_reply[3] == 8'h02;
+    else
+      next_correct = next_reply[3] == 8'h00 || (next_reply[3] == 8'h01 && frame_start_drive[0] > start);
+    if (next_reply[4] != DONE || !next_correct)
+      fail($sformatf("read of %03h in the first ring cycle after the reset returned %02h status %02h",
+                     address, next_reply[3], next_reply[4]));
+    ring_idle(12);
+    if (ring.replies.size() != 0)
+      fail("a reply came after the two reads around the reset");
+  endtask
+
+  // Steps each lane back by whole frames, which keeps it in frame, so that
+  // its file does not run out. Called early in a core reset, the jump and the
+  // one word that mixes both sides of it reach the elastic buffer while the
+  // lane does not write.
+  task automatic rewind_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_index[lane] - in_frame_word[lane] >= FRAME_WORDS) begin
+        jump_word[lane] = in_frame_word[lane] + (lane_index[lane] - in_frame_word[lane]) % FRAME_WORDS;
+        jump_count[lane]++;
+      end
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    realtime    start;
+    realtime    edge_time;
+    int         word;
+    int         ahead;
+    logic [7:0] fill;
+    real        offset;
+    int         reference;
+
+    // Every lane reads at 1 ns outside the resets. Lanes 2 and 3 lock a frame
+    // later, half a frame after lanes 0 and 1, so that the core resets can
+    // take the frame alignment words of lanes 0 and 2 in turn.
+    for (int lane = 0; lane < 4; lane++) begin
+      nominal[lane] = 24'($rtoi(real'(nominal[lane]) * lane_clock[lane] / lock_period + 0.5));
+      lane_switch[lane] = 1 << 30;
+      replay_first[lane] = lane_first[lane];
+    end
+    lane_first[2] += FRAME_WORDS / 2;
+    lane_first[3] += FRAME_WORDS / 2;
+    deadline = 200000.0;
+    bring_up();
+    wait_words(4'hF, 300, "before the output started");
+
+    // Core resets alone, timed from the frame alignment word of lane 0 or
+    // lane 2 (334.7 and 346.8 MHz). Each start of a lane is one lane cycle
+    // and 0.84 core cycles after its last, which follows the word through
+    // its transfer. Its channel must then restart one frame later, and a
+    // stale word would start it early. The last answer of the core domain
+    // before each reset must differ from every value that the cut read may
+    // return, so that a stale answer shows.
+    for (int step = 0; step < 8; step++) begin
+      reference = step % 2 == 0 ? 0 : 2;
+      offset = 12.0 + real'(step / 2) * (lane_period[reference] / core_period + 0.84);
+      wait_frame_position(reference, FRAME_WORDS - 400);
+      read_register(channel_status(0, FILL), fill);
+      if (fill == 8'h00 || (fill & 8'hF3) == 8'h21)
+        fail($sformatf("FILL of channel 0 reads %02h before a core reset, which a cut read of CHAN_STATUS could return", fill));
+      arm_restart_channels(4'hF);
+      wait_frame_position(reference, FRAME_WORDS - 60);
+      lane_slow = 4'hF;
+      frame_start_time(reference, offset, start, word);
+      sweep_reset(-1, start, 5 + step, $sformatf("%0.2f core cycles after word %0d of lane %0d", offset, word, reference));
+      lane_slow = 4'h0;
+      wait_words(4'hF, minimum_after_resync, $sformatf("before the output resumed after core reset %0d", step));
+    end
+
+    // Lane resets alone, one lane after the other in each round. Lane N
+    // starts 12N + 0.75 x round core cycles after a word of its own. All
+    // lanes slow down together, so that lanes 0 and 1, and lanes 2 and 3,
+    // keep their common edges.
+    for (int round = 0; round < 5; round++) begin
+      lane_slow = 4'hF;
+      for (int lane = 0; lane < 4; lane++) begin
+        arm_restart_channels(4'(1 << lane));
+        expect_register(lane_register(lane, EB_OVERFLOW_COUNT), 8'h00, 8'hFF,
+                        $sformatf("lane %0d EB_OVERFLOW_COUNT before its reset", lane));
+        @(posedge lane_clk[lane]);
+        edge_time = $realtime;
+        #0.01;
+        ahead = 4 + int'($ceil(RING_PERIOD * real'(4 * round + lane + 3) / lane_period[lane]));
+        word = lane_index[lane] - 1 + ahead;
+        offset = real'(12 * lane) + 0.75 * real'(round);
+        start = clear_of_edges(edge_time + real'(ahead) * lane_period[lane] + offset * core_period + 0.02);
+        sweep_reset(lane, start, 4 * round + lane, $sformatf("%0.2f core cycles after word %0d of lane %0d", offset, word, lane));
+      end
+      lane_slow = 4'h0;
+      wait_words(4'hF, minimum_after_resync, $sformatf("before the output resumed after lane reset round %0d", round));
+    end
+
+    for (int step = 0; step < 5; step++)
+      all_resets_at(26.0 + 0.75 * real'(step));
+
+    for (int lane = 0; lane < 4; lane++) begin
+      check_lane_in_frame(lane);
+      check_lane_counters(lane);
+    end
+    for (int channel = 0; channel < 4; channel++)
+      check_channel_status(channel, 1'b1);
+    check_minimum_words(minimum_words);
+  endtask
+
+  task automatic replay_after_reset(input int lane, input realtime start);
+    #(start - $realtime);
+    lane_rst_n[lane] = 1'b0;
+    #(8.0 * lane_period[lane]);
+    jump_word[lane] = replay_first[lane];
+    jump_count[lane]++;
+    #(8.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // All resets start together, each for its minimum length. The first packet
+  // after ring reset reads ID, and the next ones read the lane and core
+  // domains.
+  task automatic all_resets_at(input real core_cycles);
+    realtime start;
+    int      word;
+    string   phases;
+
+    arm_restart_channels(4'hF);
+    lane_slow = 4'hF;
+    repeat (4) @(posedge lane_clk[0]);
+    paired_start(core_cycles, 4, start, word);
+
+    fork
+      replay_after_reset(0, start);
+      replay_after_reset(1, start);
+      replay_after_reset(2, start);
+      replay_after_reset(3, start);
+      begin
+        #(start - $realtime);
+        phases = lane_phases(start);
+        core_rst_n = 1'b0;
+        disturb_channels(4'hF);
+        ring.assert_reset();
+        #(32.0 * core_period - ($realtime - start));
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(start - $realtime);
+        repeat (16) @(posedge ring_clk);
+        release_ring_with_id_read();
+      end
+    join
+    lane_slow = 4'h0;
+    $display("reset_sweep: all resets at %0.2f ns, %0.2f core cycles after word %0d of lane 0, lane phases%s",
+             start, core_cycles, word, phases);
+
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(lane_register(lane, LANE_STATUS), 8'h02, 8'hFF, $sformatf("lane %0d LANE_STATUS after all resets", lane));
+    expect_register(channel_status(0, CHAN_STATUS), 8'h00, 8'hFF, "channel 0 CHAN_STATUS after all resets");
+    program_device(lanes_used);
+    wait_words(4'hF, minimum_after_resync, $sformatf("before the output resumed after all resets at %0.2f core cycles", core_cycles));
+  endtask
+
   // RING
 
   task automatic run_ring();
@@ -1935,6 +2294,10 @@ module cbr_demap_tb;
       lane_phase[lane] = 0.13;
       arm_count[lane] = 0;
       arm_skip[lane] = 1'b0;
+      arm_restart[lane] = 1'b0;
+      lane_slow[lane] = 1'b0;
+      jump_word[lane] = 0;
+      jump_count[lane] = 0;
       lane_copy[lane] = lane;
       lane_fast_from[lane] = 0;
       lane_fast_until[lane] = 0;
@@ -2016,6 +2379,12 @@ module cbr_demap_tb;
         // case ends half a frame after its channel can resume
         minimum_words = 400;
       end
+      "reset_sweep": begin
+        case_dir = "tests/cases/stm64_jc";
+        lock_period = 1.0;
+        nominal_follows_clock = 1'b0;
+        minimum_words = 3000;
+      end
       "ring": begin
         case_dir = "tests/cases/stm64_jc";
         for (int lane = 0; lane < 4; lane++)
@@ -2077,6 +2446,7 @@ module cbr_demap_tb;
     case (test_name)
       "resets_alone": run_resets_alone();
       "resets_all":   run_resets_all();
+      "reset_sweep":  run_reset_sweep();
       "ring":         run_ring();
       "framing":      run_framing();
       "rate_loop":    run_rate_loop();

@@ -12,6 +12,7 @@ module channel_checker #(
   input  logic        check,
   input  int          arm_count,          // a change allows one resynchronisation
   input  logic        arm_skip,           // and lets it skip corrupted output
+  input  logic        arm_restart,        // or return to an earlier start candidate
   output logic        loaded,
   output logic        locked,
   output int          start_index,
@@ -56,6 +57,7 @@ module channel_checker #(
   longint      search_floor;
   logic        armed;
   logic        skip_mode;
+  logic        restart_mode;
   int          arms_seen;
 
   assign words_compared = int'(compared_bits / 32);
@@ -206,7 +208,7 @@ module channel_checker #(
         break;
       old_position = search_position < mismatch_out ? mismatch_expected - (mismatch_out - search_position) : mismatch_expected;
       for (int candidate = 0; candidate < start_count; candidate++) begin
-        if (longint'(starts[candidate]) <= old_position)
+        if (!restart_mode && longint'(starts[candidate]) <= old_position)
           continue;
         if (longint'(starts[candidate]) + MATCH_BITS > expected_bits)
           break;
@@ -297,6 +299,7 @@ module channel_checker #(
     awaiting_resync = 1'b0;
     armed = 1'b0;
     skip_mode = 1'b0;
+    restart_mode = 1'b0;
     arms_seen = 0;
     state = IDLE;
     received_bits = 0;
@@ -318,6 +321,7 @@ module channel_checker #(
       arms_seen = arm_count;
       armed = 1'b1;
       skip_mode = arm_skip;
+      restart_mode = arm_restart;
       awaiting_resync = 1'b1;
     end
 

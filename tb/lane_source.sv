@@ -12,6 +12,9 @@ module lane_source #(
   input  int          switch_word,
   input  int          fast_from,          // lock_period_ns again from this word
   input  int          fast_until,         // up to this word
+  input  logic        slow,               // period_ns at any word
+  input  int          jump_word,          // next word to drive after a jump
+  input  int          jump_count,         // a change jumps once
   input  logic        load,
   input  logic        drive,
   output logic        clk,
@@ -272,7 +275,7 @@ module lane_source #(
     forever begin
       #(next_edge - $realtime);
       clk = ~clk;
-      if (lock_period_ns > 0.0 && (index < switch_word || (index >= fast_from && index < fast_until)))
+      if (!slow && lock_period_ns > 0.0 && (index < switch_word || (index >= fast_from && index < fast_until)))
         next_edge = next_edge + lock_period_ns / 2.0;
       else
         next_edge = next_edge + applied_period_ns / 2.0;
@@ -281,11 +284,18 @@ module lane_source #(
 
   int   timed_records = 0;
   logic driving = 1'b0;
+  int   jumps_seen = 0;
 
   always @(posedge clk) begin
     int position;
     if (drive) begin
       position = driving ? index : first_word;
+      if (jump_count != jumps_seen) begin
+        jumps_seen = jump_count;
+        position = jump_word;
+        driving = 1'b0;
+        timed_records = 0;
+      end
       if (!driving)
         while (timed_records < record_count && record_word[timed_records] < position)
           timed_records++;
