@@ -91,3 +91,18 @@ All ran on r12's final database with extracted parasitics, from the r12 checkout
 * ``make scan-check SCAN_STAGE=6_final``: SCAN SHIFT PASS on all 13 chains.
 * ``make handoff``: all eight views written (GDS, LEF, netlist, SPEF, a Liberty model per
   corner and the two mode constraints).
+
+ECO with new cells, a trial
+---------------------------
+
+The ECO stage's repairs with new cells (``ECO_ROUTE = 1``) were tried once more on a copy of
+r12's routed database (``5_3_fillcell``), from a scratch copy of ``flow/eco.tcl`` that keeps
+the guides of every net (the stage clears the guides of untouched nets), at four threads and a
+hold margin of 12 ps to force a change. The swaps changed 13 cells, ``repair_timing -hold``
+inserted 29 hold buffers, and detailed placement moved them by at most 1.2 um. The router then
+ran pin access for 25 minutes and assigned tracks to 431,311 vertical and 324,702 horizontal
+wires, which is every net of the design, and started its first pass over the whole die. The
+trial was stopped there (9 GB), because a whole first pass needs about 35 GB and the machine
+was routing r13 at the same time. The result is the same as on r08: on this database the
+router does not keep the wires of untouched nets, so an ECO with new cells costs a whole
+detailed route. The ``eco_stage`` row stays open.

@@ -26,9 +26,9 @@ The design is signed off on run r12: `signoff run signoff/cbr_demap.toml --recor
 | gate-level simulation | every bench run on both netlists | 22 of 22 | r12 sign-off |
 | size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,259 synthesized cells; 98,944 instances on the final database (92,850 logic cells, 6,078 taps, 16 macros) | r12 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
-| testbench | every run passes, all runs under 40 s | 11 of 11 runs pass, 26.5 s of simulation | bench, f2e79e5 |
-| coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, f2e79e5 |
-| mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | mutants, f2e79e5 |
+| testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 25.9 to 30.3 s of simulation in three bench checks (`reset_sweep` resets every domain in every cycle of a pointer transfer) | bench, 6343e48 |
+| coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, 6343e48 |
+| mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | mutants, 6343e48 (content) |
 
 Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.6 times the size estimate because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
 
