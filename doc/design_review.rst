@@ -44,12 +44,16 @@ R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A FIFO sits in front of ea
                                                       from the measured peaks. The
                                                       width is 32.
 R5   Lane reset alone with both pointers    serious   Pointers do not jump. A reset of   ``resets_alone``,
-     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass), and
-     and the core reads 51 stale words. A             reader drains. Pointers are        the four-state simulation
-     4-cycle core reset ends before the               zeroed only while both sides are   with every reset at its
-     lane sees it.                                    in reset. Minimum lengths are 16   minimum length from
-                                                      lane, 32 core and 16 ring cycles.  power-up (pass at
-                                                                                         f2e79e5). Sign-off's
+     at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass),
+     and the core reads 51 stale words. A             reader drains. Pointers are        ``reset_sweep`` (each
+     4-cycle core reset ends before the               zeroed only while both sides are   domain reset at minimum
+     lane sees it.                                    in reset. Minimum lengths are 16   length in every core cycle
+                                                      lane, 32 core and 16 ring cycles.  of a pointer transfer,
+                                                                                         pass at 6343e48), and the
+                                                                                         four-state simulation with
+                                                                                         every reset at its minimum
+                                                                                         length from power-up (pass
+                                                                                         at f2e79e5). Sign-off's
                                                                                          gate-level simulation runs
                                                                                          every bench run on both
                                                                                          netlists from three random
