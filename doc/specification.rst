@@ -847,7 +847,8 @@ Known weaknesses:
 * ``resets_all`` and ``reset_sweep`` start from running traffic, not from a random
   start state. Sign-off's gate-level simulation runs every run from three random
   starts and from all ones.
-* ``reset_sweep`` runs in independent mode on STM-64 lanes only. Its all-reset starts
+* ``reset_sweep`` runs in independent mode on STM-64 lanes only, cuts reads of channel 0
+  status alone, and sweeps no ring reset alone (``resets_alone`` has one). Its all-reset starts
   are not timed from a frame alignment word, so a stale word from before such a
   reset shows only if it starts a frame. A lane reset that zeroes the write pointer
   alone passes the run, because the reader discards up to the zeroed pointer as

@@ -60,4 +60,4 @@ This runs the model self-test and case check, `signoff run signoff/cbr_demap.tom
 | `make picture` | layout picture of the placed design (`PICTURE_STAGE=6_final` for the final one) |
 | `python3 -m model.make_cases` | regenerates `tests/cases/` |
 
-Build output goes to `build/`. Runs are recorded in `runs/runs.rst`.
+Build output goes to `build/`. Runs are recorded in `runs/runs.rst`. The placer and router give the same result only at the same thread count: runs r10, r12 and r13 used `NUM_CORES=12` (the default is 4), so `make signoff NUM_CORES=12` repeats them.
