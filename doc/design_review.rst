@@ -13,7 +13,8 @@ was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was rout
 with the current clock tree, r09 (flow at commit 1666379) went through a whole
 sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
 in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70)
-gave SIGNOFF PASS in a whole sign-off run.
+gave SIGNOFF PASS in a whole sign-off run, as did r13, a clean ``make signoff`` at commit
+813a1c9 that rebuilt r12's netlist exactly.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run

@@ -10,7 +10,8 @@ For r09, r10 and r12 they are sign-off's (every timing item passed), with the ro
 count.
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
 wrote on r12: one whole run on its final database, from the project's checkout. Its second
-whole run gave SIGNOFF PASS.
+whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean checkout, which
+rebuilt r12's database exactly and passed sign-off with that file compared.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -27,4 +28,5 @@ r09    1666379   whole sign-off         +19.6       0.0         +6.3    0       
 r10    6959fe8   whole sign-off         +14.4       0.0         +8.4    0         0       97,039 / 39,849 core           r10_grid_and_clock_leaves.rst
 r11    b0592ca   clock tree, stopped    n/a         n/a         n/a     n/a       n/a     39,849 core                    r11_gate_leaves_trial.rst
 r12    8b11e70   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r12_gate_leaves_beside.rst
+r13    813a1c9   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r13_clean_make_signoff.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

@@ -4,7 +4,7 @@
 
 <img src="runs/r12_layout.png" alt="final database, run r12" width="240">
 
-The design is signed off on run r12: `signoff run signoff/cbr_demap.toml --record` (no --only) on r12's final database gave **SIGNOFF PASS** (28 checks passed, none pending), and every project report passes on that database. r12 was built at commit 8b11e70 from r10's placement (clean build at 6959fe8) with twelve threads, and the sign-off ran from this checkout at 813a1c9, whose flow and configuration equal 8b11e70's. See `runs/r12_gate_leaves_beside.rst`. A `make signoff NUM_CORES=12` from a clean checkout, which rebuilds the design in one command, has not yet been recorded.
+The design is signed off. `make signoff NUM_CORES=12` from a clean checkout of commit 813a1c9 (run r13) rebuilt it to GDS in 3 h 43 min, and `signoff run` (no --only) on that database gave **SIGNOFF PASS** (29 checks, the recorded figures compared, no sign-off row pending), with every project report passed. The same whole run from the checkout at b55daf1, whose testbench has the twelfth run `reset_sweep`, passed as well. r13's final netlist is byte for byte that of run r12, on which the hand-off views were written. See `runs/r13_clean_make_signoff.rst` and `runs/r12_gate_leaves_beside.rst`.
 
 ## Targets and results
 
@@ -23,20 +23,20 @@ The design is signed off on run r12: `signoff run signoff/cbr_demap.toml --recor
 | static IR drop | at most 3% per rail | pass: 2.71% VDD (19.0 mV), 2.27% VSS (15.9 mV), at the register files; r09 had 3.78% and 3.55% | r12 sign-off |
 | power | estimate 60 to 80 mW | 118.5 mW on the workload (sign-off, SRAMs at their stated power) | r12 sign-off |
 | DRC, LVS, router rules | clean | pass, all on one database (the deck on 84 of the die's 416 windows, as sign-off draws them; its 85,453 markers in 17 rules that stock blocks also break are not judged) | r12 sign-off |
-| gate-level simulation | every bench run on both netlists | 22 of 22 | r12 sign-off |
+| gate-level simulation | every bench run on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist, each from three random starts and from all ones) | sign-off at b55daf1 on r13 |
 | size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,259 synthesized cells; 98,944 instances on the final database (92,850 logic cells, 6,078 taps, 16 macros) | r12 |
 | throughput | bench_accept_pct at least 30.5 | 30.82 | bench, f2e79e5 |
-| testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 25.9 to 30.3 s of simulation in three bench checks (`reset_sweep` resets every domain in every cycle of a pointer transfer) | bench, 6343e48 |
-| coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | coverage, 6343e48 |
-| mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | mutants, 6343e48 (content) |
+| testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 26.9 s of simulation (`reset_sweep` resets every domain in every cycle of a pointer transfer); gate-level 24 of 24 from random starts | sign-off at b55daf1 on r13 |
+| coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches | sign-off at b55daf1 |
+| mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 | sign-off at b55daf1 |
 
 Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.6 times the size estimate because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), the whole sign-off in both modes at SS, TT and FF (SIGNOFF PASS on r12), hand-off views (`make handoff`, all eight written from r12's final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on r12's final database.
+Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), the whole sign-off in both modes at SS, TT and FF (SIGNOFF PASS on r12, and on r13 from a clean `make signoff`), hand-off views (`make handoff`, all eight written from r12's final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on r12's final database.
 
-Open: repairs that need new cells in the ECO stage (the router does not keep the untouched nets), which stand in `signoff/pending` under a key of the project's own, and a recorded `make signoff` from a clean checkout.
+Open: repairs that need new cells in the ECO stage (the router does not keep the untouched nets, so each such ECO costs a whole detailed route), which stand in `signoff/pending` under a key of the project's own. The figures in the table are r12's and equal r13's.
 
 ## Tools
 
