@@ -862,10 +862,11 @@ Known weaknesses:
   to 346.8 MHz. Only ``workload``, ``stm64_jc``, ``bonded_b``, ``bonded_c``,
   ``resets_alone`` and ``rate_loop`` then move to rates inside the range, and
   ``reset_sweep`` around each reset.
-* Gate-level simulation ran in sign-off on the synthesized and the r06, r10 and r12
-  final netlists (22 of 22 items, the eleven runs before ``reset_sweep``, each from
-  three random starts and from all ones) and on the r08 clock tree netlist. It holds
-  ``scan_en`` at 0.
+* Gate-level simulation ran in sign-off on the synthesized netlist and the final
+  netlists of r06, r10 and r12 (22 of 22 items, the eleven runs before
+  ``reset_sweep``) and of r13 (24 of 24, all twelve runs), each run from three random
+  starts and from all ones, and on the r08 clock tree netlist. It holds ``scan_en``
+  at 0.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.
