@@ -1487,12 +1487,7 @@ module cbr_demap_tb;
         #(start - $realtime);
         phases = lane_phases(start);
         if (target >= 0) begin
-          lane_rst_n[target] = 1'b0;
-          #(0.5 * length);
-          jump_word[target] = replay_first[target];
-          jump_count[target]++;
-          #(0.5 * length);
-          lane_rst_n[target] = 1'b1;
+          replay_after_reset(target, start);
         end else begin
           core_rst_n = 1'b0;
           #(4.4);
@@ -1838,8 +1833,7 @@ module cbr_demap_tb;
     logic [7:0] reply [5];
     logic [9:0] address;
     address = channel_status(0, CHAN_STATUS);
-    script = '{{2'b11, 8'h00}, {2'b11, {6'h00, address[9:8]}}, {2'b11, address[7:0]}, {2'b11, 8'h00}, {2'b11, 8'h00},
-               {2'b10, 8'h00}};
+    read_packet(address, script);
     ring.flush();
     fork
       ring.play(script);
