@@ -47,10 +47,9 @@ set electrical [electrical_misses]
 set bare [bare_ports]
 utl::report "ECO: hold under margin $hold_miss, slew and load misses $electrical, bare ports [llength $bare]"
 set touched [dict create]
-# New cells need new wires, and the router did not keep the others: on the routed r08 database, with guides left only
-# on the 88 touched nets, it still took the whole design (37 GB, 903,785 violations at 30% of its first pass), and the
-# run was stopped. The repairs are therefore made only on request (ECO_ROUTE = 1), and what is left stands in the
-# report below and at sign-off.
+# New cells need new wires, and the router does not keep the others: every net keeps its guide, but detailed routing
+# still assigns tracks to the whole design and costs a whole detailed route. The repairs are therefore made only on
+# request (ECO_ROUTE = 1), and what is left stands in the report below and at sign-off.
 if {$::env(ECO_ROUTE) && ($hold_miss || $electrical || [llength $bare])} {
   set before [net_records $block]
   set before_insts [dict create]
@@ -97,13 +96,6 @@ if {$::env(ECO_ROUTE) && ($hold_miss || $electrical || [llength $bare])} {
   }
   utl::report "ECO: [dict size $touched] nets lost their wires."
   global_route -end_incremental
-
-  # Only the touched nets keep their guides. The r08 trial above shows that this alone does not keep the router off
-  # the other nets.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    $net clearGuides
-  }
 }
 
 # DETAILED ROUTE
