@@ -45,7 +45,7 @@ FLOW_FILES := flow/config.mk flow/stage.py $(SDC)
 
 synth:
 	$(STAGE) synth --stamp $(STAMPS)/synth \
-		--inputs $(RTL) $(FLOW_FILES) \
+		--inputs $(RTL) $(FLOW_FILES) --settings VERILOG_TOP_PARAMS SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
 		--outputs $(RESULTS)/1_synth.odb \
 		-- sh -c '$(FAST_MACRO_LIBS) && $(ORFS) clean_synth && $(ORFS) synth && cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v'
 	$(PYTHON) flow/count_cells.py $(RESULTS)/1_2_yosys.v --liberty-stat $(REPORTS)/synth_stat.txt
@@ -88,6 +88,7 @@ route: cts
 eco: route
 	$(STAGE) eco --stamp $(STAMPS)/eco --inputs $(STAMPS)/route $(FLOW_FILES) flow/eco.tcl flow/eco_extract.tcl \
 		flow/eco_timing.tcl flow/vt_swap.tcl flow/port_buffers.tcl --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+		--settings ECO_ROUTE ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SWAP_GUARD \
 		-- sh -c '$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 		ECO_ODB=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/eco_before.spef && \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
@@ -220,12 +221,13 @@ bump-sources: floorplan
 
 # SIGN-OFF
 
-# Builds the design to GDS from the sources, runs the whole sign-off and then each project report on the final database.
+# Builds the design to GDS from the sources, runs the whole sign-off with the release bars and then each project report
+# on the final database.
 # Every step runs to its end, and the target fails if any failed.
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/cbr_demap.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run signoff/cbr_demap.toml -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/full || status=1; \
 	for target in gray-report slvt-share utilization clock-report scan-check four-state; do \
 		$(MAKE) --no-print-directory $$target REPORT_STAGE=6_final CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted \
 			SCAN_STAGE=6_final || status=1; \

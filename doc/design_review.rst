@@ -14,7 +14,8 @@ with the current clock tree, r09 (flow at commit 1666379) went through a whole
 sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
 in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70)
 gave SIGNOFF PASS in a whole sign-off run, as did r13, a clean ``make signoff`` at commit
-813a1c9 that rebuilt r12's netlist exactly.
+813a1c9 that rebuilt r12's netlist exactly. r14 (commit 93d7de5) synthesized the design at
+``CHANNEL_WIDTH`` = 16 and stopped there.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
@@ -38,12 +39,16 @@ R3   Bonded mode at one lane word per core  serious   A lockstep read takes the 
      two-word staging register overflows              specified at 0.5 word per cycle,   cycle (pass at f2e79e5)
      on the third word.                               1.62 times the fastest lane.
 R4   ``CHANNEL_WIDTH`` = 16 with OTU2       serious   A FIFO sits in front of each       ``stress`` at 32 bits
-     words back to back needs two cycles a  at 16     narrower or growing stage, which   (pass). The 16-bit width
-     word, and FC-1200 grows a 32-bit word  bits      sustains 1.5 times the fastest     is not built into a run.
-     to 32.94 bits. Without a buffer or               client. The FC-1200 FIFO is 16
-     backpressure, words are lost.                    words at 32 bits and 32 at 16,
-                                                      from the measured peaks. The
-                                                      width is 32.
+     words back to back needs two cycles a  at 16     narrower or growing stage, which   (pass). r14 synthesized
+     word, and FC-1200 grows a 32-bit word  bits      sustains 1.5 times the fastest     the 16-bit width (100,254
+     to 32.94 bits. Without a buffer or               client. The FC-1200 FIFO is 16     cells, 81,259 at 32 bits
+     backpressure, words are lost.                    words at 32 bits and 32 at 16,     in r13). At 16 bits 7 of
+                                                      from the measured peaks. The       the 12 bench runs pass.
+                                                      width is 32.                       The five that clock the
+                                                                                         lanes at 1 ns or faster
+                                                                                         overflow the 32-word
+                                                                                         FIFOs, which drain half a
+                                                                                         word per cycle.
 R5   Lane reset alone with both pointers    serious   Pointers do not jump. A reset of   ``resets_alone``,
      at 13. The lane zeroes its pointer               one side stops the writer and the  ``resets_all`` (pass),
      and the core reads 51 stale words. A             reader drains. Pointers are        ``reset_sweep`` (each

@@ -94,10 +94,29 @@ implementation accepts only 16 and 32, because the gearbox and the staging build
 quarter of STM-256, 9.95 Gb/s).
 
 The rule was to choose the width that brings the placed instance count nearest
-52,000. We chose 32. At 16 bits every channel needs the ``narrow_stage`` gearbox
-with its 32-word FIFO, and the FC-1200 input FIFO doubles to 32 words (see FC-1200
-path), so 16 bits gives a larger design, not a smaller one. Runs r01 and r02 were
-made at 32 bits.
+52,000. We chose 32, because 16 bits gives a larger design, not a smaller one. Run r14
+synthesized the design at 16 bits from the RTL and flow that built r13, whose synthesis
+gives the 32-bit figures.
+
+===================================  ===============  ===============
+Figure                               32 bits (r13)    16 bits (r14)
+===================================  ===============  ===============
+synthesized cells                    81,259           100,254
+flops                                22,238           28,650
+clock gates                          380              580
+cell area (um2)                      19,250.6         22,309.3
+===================================  ===============  ===============
+
+At 16 bits every channel needs the ``narrow_stage`` gearbox with its 32-word FIFO, and
+the FC-1200 input FIFO doubles to 32 words (see FC-1200 path). In r14's hierarchical
+synthesis of both widths, ``narrow_stage`` adds 12,899 cells, the FC-1200 path 3,580
+and the client-buffer staging 208, in the four channels together. The 16-bit netlist
+was not placed. Every other run was made at 32 bits.
+
+The testbench passes all twelve runs at 32 bits (r13). At 16 bits (r14) seven of them
+pass. The other five clock the lanes at 1 ns or faster, which offers up to 0.99 word
+per core cycle, and the 32-word FIFOs overflow, because at 16 bits they drain about
+half a word per cycle.
 
 Size and timing at placement
 ----------------------------
@@ -511,8 +530,8 @@ The side columns get 15 um of rows, because the tap cell step drops a row of exa
 rows (39 um with halos), and in r02 it has 61.84 um, where the plan allocated 43 um
 at the estimated width. The deskew RAM and the second client bank have their pins
 away from the demap column, so their address, data and enable nets cross the gap
-or the macro beside them. Routing has not been run, so the cost of these nets is not
-known yet. The density map per column has not been measured, and the columns are
+or the macro beside them. They route with no global-route overflow and no router
+violation on r13. No density map per column has been measured, and the columns are
 still set by the rules above.
 
 Both elastic-buffer ports have their pins on the west edge. The core-side read logic
@@ -543,18 +562,36 @@ test       south  scan inputs west of ``core_clk``, scan outputs east of it
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock tree has not been built in a recorded run, and this section is the plan.
-The core clock enters at the south centre and runs on M7 with a non-default rule. A
-balanced trunk reaches the core centre (126.4 um at the r02 outline) and splits
-along the vertical centre line, first to the middle of each stripe pair (63.2 um)
-and then to a tap in the middle of each stripe (31.6 um). Each tap sees 221 um of
-trunk with equal buffering. The tree builder finishes the leaves below the taps.
+The core clock tree is built by the flow's own script ahead of the tree builder, which
+then builds only the lane and ring trees. The core clock enters at the south centre,
+and a buffer at the pin drives the trunk to the core centre. An H from there feeds a tap
+in each of the eight stripes, and every register sits at the same depth below its tap:
+a column buffer, a clock gate or a middle buffer, and a leaf buffer of at most 26
+registers. Trunk and tap nets are routed at double spacing. Loads that arrive early get
+small buffers in front until each lies within half a buffer of the latest, first at the
+taps and then at every leaf. All core buffers are SLVT, and the tree is estimated on M5
+while it is built.
 
-Each of the 20 SRAM clock pins (16 on ``core_clk``, 4 on the lane clocks) has a
-clock buffer beside the pin, built as a tree sink and balanced with the flops. This
-keeps the 25 fF macro pin off the leaves that drive flops. The output registers of
-the east edge are kept close to the mean core clock arrival (see Port budgets). Each
-lane clock enters at its stripe's west edge and clocks only the lane column.
+Each of the 20 SRAM clock pins (16 on ``core_clk``, 4 on the lane clocks) is taken off
+the clock before the tree is built and given a buffer of its own beside the pin, at the
+depth of the flops, so the tree builder cannot put the macros on a tree of their own.
+Each lane clock enters at its stripe's west edge and clocks only the lane column.
+
+The built trees in func mode (r13, extracted, ``make clock-report``; shift mode gives
+the same figures):
+
+==============  =======  ==================  =========  ==================  =========
+Clock           Sinks    Insertion at SS     Skew, SS   Insertion at FF     Skew, FF
+==============  =======  ==================  =========  ==================  =========
+``core_clk``    20,104   291.2 to 320.3 ps   29.1 ps    193.4 to 221.0 ps   27.5 ps
+``lane0_clk``   436      122.7 to 138.8 ps   16.1 ps    75.6 to 83.4 ps     7.8 ps
+``lane1_clk``   436      123.3 to 165.5 ps   42.2 ps    77.3 to 96.6 ps     19.3 ps
+``lane2_clk``   436      121.2 to 136.7 ps   15.5 ps    74.9 to 82.4 ps     7.5 ps
+``lane3_clk``   436      118.4 to 137.1 ps   18.7 ps    73.5 to 82.7 ps     9.2 ps
+``ring_clk``    410      159.6 to 170.8 ps   11.2 ps    99.9 to 112.3 ps    12.4 ps
+==============  =======  ==================  =========  ==================  =========
+
+The 16 core SRAM clock pins see 299 to 313 ps at SS.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -614,9 +651,8 @@ arrival is where the PHY captures.
   output register that launches earlier than the mean by more than its clock to
   output at FF (about 55 ps) less 8 ps of uncertainty fails. The port register skew
   limit keeps every output register close to the mean.
-* A project script, the east-edge hold check, will capture ``chan*`` with a clock
-  delayed by the balanced latency at each corner on the routed design. It is planned
-  and has not been written, because no clock tree has been built.
+* Sign-off times these outputs against the same mean arrival at SS, TT and FF in
+  both modes, so no check of our own is needed, and every output passes on r13.
 
 On the west edge, lane data arrive 1.15 ns after the lane clock, which leaves
 2883.5 - 86.5 - 1150 = 1647 ps plus the lane tree's latency for the input register.

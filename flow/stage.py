@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import pathlib
 import subprocess
 import sys
 import time
 
 
-def digest(paths, command):
+def digest(paths, settings, command):
     hasher = hashlib.sha256()
     hasher.update(command.encode())
+    # A setting given on make's command line or in the environment changes the result as a file would.
+    for name in settings:
+        if name in os.environ:
+            hasher.update(f"{name}={os.environ[name]}".encode())
     for path in sorted(set(paths)):
         file = pathlib.Path(path)
         if not file.is_file():
@@ -24,12 +29,13 @@ parser.add_argument("name")
 parser.add_argument("--stamp", required=True)
 parser.add_argument("--inputs", nargs="*", default=[])
 parser.add_argument("--outputs", nargs="*", default=[])
+parser.add_argument("--settings", nargs="*", default=[])
 if "--" not in sys.argv:
     sys.exit("stage: the command follows --")
 split = sys.argv.index("--")
 args = parser.parse_args(sys.argv[1:split])
 command = sys.argv[split + 1:]
-key = digest(args.inputs, " ".join(command))
+key = digest(args.inputs, args.settings, " ".join(command))
 stamp = pathlib.Path(args.stamp)
 
 # A stage is current only when its inputs hash to the stamped key and its results exist.

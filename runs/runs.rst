@@ -11,7 +11,8 @@ count.
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
 wrote on r12: one whole run on its final database, from the project's checkout. Its second
 whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean checkout, which
-rebuilt r12's database exactly and passed sign-off with that file compared.
+rebuilt r12's database exactly and passed sign-off with that file compared. r14 synthesized the
+design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -29,4 +30,5 @@ r10    6959fe8   whole sign-off         +14.4       0.0         +8.4    0       
 r11    b0592ca   clock tree, stopped    n/a         n/a         n/a     n/a       n/a     39,849 core                    r11_gate_leaves_trial.rst
 r12    8b11e70   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r12_gate_leaves_beside.rst
 r13    813a1c9   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r13_clean_make_signoff.rst
+r14    93d7de5   synthesis              n/a         n/a         n/a     n/a       n/a     100,254 synthesized cells      r14_width16_synthesis.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
