@@ -237,10 +237,14 @@ signoff: final
 # HAND-OFF
 
 # Views of the database that REPORT_STAGE names, the final one by default. Each timing model is written in a session
-# that loads its own corner alone.
+# that loads its own corner alone. The Gray pointer and clock reports are written beside the views from the same
+# database and the published SPEF, one corner a session, and all of them run before the verdict.
 HANDOFF := $(WORK)/handoff
+HANDOFF_REPORTS := cbr_demap_gray_slow.txt cbr_demap_gray_fast.txt cbr_demap_clock_func_slow.txt \
+	cbr_demap_clock_func_fast.txt cbr_demap_clock_shift_slow.txt cbr_demap_clock_shift_fast.txt
 HANDOFF_VIEWS := cbr_demap.gds cbr_demap.lef cbr_demap.v cbr_demap.spef cbr_demap_slow.lib cbr_demap_fast.lib \
-	cbr_demap_func.sdc cbr_demap_shift.sdc
+	cbr_demap_func.sdc cbr_demap_shift.sdc $(HANDOFF_REPORTS)
+HANDOFF_SPEF := $(if $(filter extracted,$(REPORT_PARASITICS)),$(HANDOFF)/cbr_demap.spef)
 
 .PHONY: handoff
 handoff: $(REPORT_BUILT_BY)
@@ -253,6 +257,31 @@ handoff: $(REPORT_BUILT_BY)
 	done
 	cp constraints/cbr_demap_func.sdc constraints/cbr_demap_shift.sdc $(HANDOFF)
 	-cp $(RESULTS)/$(REPORT_STAGE).gds $(HANDOFF)/cbr_demap.gds
-	status=0; for view in $(HANDOFF_VIEWS); do \
+	status=0; for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/gray_report.tcl) RUN_LOG_NAME_STEM=handoff_gray_$$corner CORNERS=$$corner \
+			GRAY_ODB=$(RESULTS)/$(REPORT_STAGE).odb GRAY_PARASITICS=$(REPORT_PARASITICS) \
+			$(if $(HANDOFF_SPEF),GRAY_SPEF=$(HANDOFF_SPEF)) GRAY_SDC=$(abspath constraints/cbr_demap_func.sdc) \
+			GRAY_REPORT=$(HANDOFF)/cbr_demap_gray_$$corner.txt || status=1; \
+		for mode in func shift; do \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=handoff_clock_$${mode}_$$corner \
+				CORNERS=$$corner CLOCK_MODE=$$mode CLOCK_ODB=$(RESULTS)/$(REPORT_STAGE).odb \
+				CLOCK_PARASITICS=$(REPORT_PARASITICS) $(if $(HANDOFF_SPEF),CLOCK_SPEF=$(HANDOFF_SPEF)) \
+				CLOCK_SDC=$(abspath constraints/cbr_demap_$$mode.sdc) \
+				CLOCK_REPORT=$(HANDOFF)/cbr_demap_clock_$${mode}_$$corner.txt || status=1; \
+		done; \
+	done; \
+	for view in $(HANDOFF_VIEWS); do \
 		test -s $(HANDOFF)/$$view || { echo "handoff: $(HANDOFF)/$$view is missing or empty"; status=1; }; \
+	done; exit $$status
+
+# The timing models of a finished hand-off, each loaded with the abstract into a wrapper, against the flat block with
+# the published SPEF. The flat session of a corner runs first and the model session prints the table.
+.PHONY: model-compare
+model-compare: $(REPORT_BUILT_BY)
+	status=0; for corner in slow fast; do \
+		for side in flat model; do \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/model_compare.tcl) RUN_LOG_NAME_STEM=model_compare_$${side}_$$corner \
+				CORNERS=$$corner COMPARE_SIDE=$$side COMPARE_ODB=$(RESULTS)/$(REPORT_STAGE).odb COMPARE_DIR=$(HANDOFF) \
+				COMPARE_SDC=$(abspath constraints/cbr_demap_func.sdc) || { status=1; break; }; \
+		done; \
 	done; exit $$status

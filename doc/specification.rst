@@ -950,25 +950,32 @@ Hand-off views
 
 ``make handoff`` writes the views that chip integration takes from the block into
 ``build/cbr_demap/handoff``. It reads the final database (``6_final``) unless
-``REPORT_STAGE`` names another one, and it fails when any view is missing or empty.
+``REPORT_STAGE`` names another one, and it fails when any file below is missing or
+empty or when one of the reports fails.
 
-========================  ==========================================  ==========================================
-File                      Content                                     How it is made
-========================  ==========================================  ==========================================
-``cbr_demap.gds``         layout                                      copy of the flow's ``6_final.gds``
-``cbr_demap.lef``         abstract with the outline, the signal pins  ``write_abstract_lef
-                          on M4 and M5, the supply pins on M9, and    -bloat_occupied_layers``
-                          M1 to M9 blocked over the whole block
-``cbr_demap.v``           netlist without taps, fillers and decaps    ``write_verilog -remove_cells``
-``cbr_demap.spef``        parasitics of every net                     ``extract_parasitics`` with the kit's
-                                                                      extraction rules, then ``write_spef``
-``cbr_demap_slow.lib``    timing model at SS, 0.63 V, 100 C           ``write_timing_model`` in ``func`` mode,
-                          (library ``cbr_demap_slow``)                slow corner loaded alone
-``cbr_demap_fast.lib``    timing model at FF, 0.77 V, 0 C             ``write_timing_model`` in ``func`` mode,
-                          (library ``cbr_demap_fast``)                fast corner loaded alone
-``cbr_demap_func.sdc``    functional constraints                      copy of ``constraints/``
-``cbr_demap_shift.sdc``   scan shift constraints                      copy of ``constraints/``
-========================  ==========================================  ==========================================
+====================================  ==========================================  ==========================================
+File                                  Content                                     How it is made
+====================================  ==========================================  ==========================================
+``cbr_demap.gds``                     layout                                      copy of the flow's ``6_final.gds``
+``cbr_demap.lef``                     abstract with the outline, the signal pins  ``write_abstract_lef
+                                      on M4 and M5, the supply pins on M9, and    -bloat_occupied_layers``
+                                      M1 to M9 blocked over the whole block
+``cbr_demap.v``                       netlist without taps, fillers and decaps    ``write_verilog -remove_cells``
+``cbr_demap.spef``                    parasitics of every net                     ``extract_parasitics`` with the kit's
+                                                                                  extraction rules, then ``write_spef``
+``cbr_demap_slow.lib``                timing model at SS, 0.63 V, 100 C           ``write_timing_model`` in ``func`` mode,
+                                      (library ``cbr_demap_slow``)                slow corner loaded alone
+``cbr_demap_fast.lib``                timing model at FF, 0.77 V, 0 C             ``write_timing_model`` in ``func`` mode,
+                                      (library ``cbr_demap_fast``)                fast corner loaded alone
+``cbr_demap_func.sdc``                functional constraints                      copy of ``constraints/``
+``cbr_demap_shift.sdc``               scan shift constraints                      copy of ``constraints/``
+``cbr_demap_gray_CORNER.txt``         worst bit and spread of each of the eight   ``flow/gray_report.tcl`` on the same
+                                      Gray pointer buses, then the delay and      database and ``cbr_demap.spef``, one
+                                      arrivals of every bit (``slow``, ``fast``)  corner a session
+``cbr_demap_clock_MODE_CORNER.txt``   insertion delay and skew of every clock,    ``flow/clock_report.tcl`` on the same
+                                      the worst tree slew and the slack of each   database and ``cbr_demap.spef``, one
+                                      clock (``func``, ``shift``)                 mode and corner a session
+====================================  ==========================================  ==========================================
 
 Each timing model is written in an OpenROAD session that loads one corner, because
 with both corners loaded the fast model takes the slow clock-to-output and hides
@@ -1000,3 +1007,30 @@ timing models whose ``core_clk`` pin carries a minimum clock tree path of 288.1 
 (rise) and 312.0 ps (fall) at SS and 180.5 ps and 187.3 ps at FF, for r06's stock
 tree. Earlier trials on the r06 routed database before its final stage and on the
 r08 clock tree database failed, as they should, on the views that those stages lack.
+
+The Gray pointer and clock reports of the hand-off are the project scripts of
+Crossings and Clock, cell and supply. They run after the views, on the same
+database, and read ``cbr_demap.spef`` instead of extracting again, one corner (and
+mode) a session. All of them run before the verdict. The Gray report fails when one
+of the 48 pointer bits of the eight buses is missing, and the clock report when
+``core_clk``, a lane clock or ``ring_clk`` is not defined or reaches no sink. The
+constraints define no generated clock, so the sinks behind the clock gates are given
+in the ``gated_ps`` column of their clock.
+
+On the final database of run r13 (``make -o final handoff NUM_CORES=2`` on a copy)
+the target wrote all fourteen files and passed in 28 minutes 44 seconds. Both Gray
+reports and all four clock reports passed, with the same bus figures as r13's own
+reports, which extract the parasitics again.
+
+==========  ======  ==================  ==================  ======================
+Corner      Mode    Worst Gray bus      Worst Gray spread   ``core_clk`` insertion
+==========  ======  ==================  ==================  ======================
+SS          func    150.7 ps (lane 3    32.4 ps (lane 3     291.2 to 320.3 ps
+                    read)               read)
+FF          func    77.5 ps (lane 3     15.8 ps (lane 3     193.4 to 221.0 ps
+                    read)               read)
+==========  ======  ==================  ==================  ======================
+
+The shift mode gave the same insertion delays as ``func`` at both corners. The r13
+models carry a ``core_clk`` clock tree path of 273.1 ps (minimum, rise) to 318.7 ps
+(maximum, rise) at SS and 184.7 ps to 220.1 ps at FF.

@@ -20,10 +20,18 @@ if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global
   if {![design_is_routed]} {
     utl::error FLW 935 "$::env(CLOCK_ODB) holds no detailed routes."
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
-  read_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
+  # The hand-off reads the SPEF that it publishes, so that the report and the views share one extraction.
+  if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file isfile $::env(CLOCK_SPEF)] || [file size $::env(CLOCK_SPEF)] == 0} {
+      utl::error FLW 937 "No SPEF $::env(CLOCK_SPEF)."
+    }
+    read_spef $::env(CLOCK_SPEF)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
+    read_spef $::env(OBJECTS_DIR)/clock_report_$::env(CORNERS).spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -104,13 +112,24 @@ proc span {values} {
 set corner $::env(CORNERS)
 set mode $::env(CLOCK_MODE)
 set stem $::env(REPORTS_DIR)/clock_report_${mode}_$corner
-set report [open $stem.txt w]
+set report_file $stem.txt
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set report_file $::env(CLOCK_REPORT)
+}
+set report [open $report_file w]
 puts $report "mode $mode, corner $corner, $::env(CLOCK_PARASITICS) parasitics"
 puts $report [format "%-10s %-6s %6s %8s %8s %8s %10s %10s %10s" clock corner sinks min_ps max_ps skew_ps free_ps gated_ps sram_ps]
 set problems {}
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
+}
+
+# Every clock port must have its clock, and every clock must reach a sink.
+foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk} {
+  if {$clock ni $clocks} {
+    lappend problems "$clock is not defined by $::env(CLOCK_SDC)"
+  }
 }
 
 foreach clock [lsort $clocks] {
@@ -127,7 +146,10 @@ foreach clock [lsort $clocks] {
   }
   set sram [expr {[info exists srams($clock)] ? $srams($clock) : {}}]
   set all [concat $free $gated $sram]
-  if {![llength $all]} continue
+  if {![llength $all]} {
+    lappend problems "$clock reaches no register or SRAM clock pin"
+    continue
+  }
   set low [tcl::mathfunc::min {*}$all]
   set high [tcl::mathfunc::max {*}$all]
   puts $report [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
@@ -185,6 +207,10 @@ foreach clock [lsort $clocks] {
       }
     }
     close $lines
+    if {$worst eq ""} {
+      lappend problems "no $check endpoint of $clock could be read from $file"
+      set worst -
+    }
     puts $report [format "%-10s %-6s %-5s %10s %12.1f %8d" $clock $corner $check $worst $total $failing]
   }
 }
@@ -196,7 +222,7 @@ foreach problem $problems {
 }
 puts $report "CLOCK TREE [expr {[llength $problems] ? "FAIL" : "PASS"}] in $mode at the $corner corner"
 close $report
-puts [read [open $stem.txt]]
+puts [read [open $report_file]]
 if {[llength $problems]} {
-  utl::error FLW 936 "[llength $problems] clock figures over their targets in $mode at the $corner corner."
+  utl::error FLW 936 "[llength $problems] clock figures missing or over their targets in $mode at the $corner corner."
 }

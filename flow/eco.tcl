@@ -88,6 +88,35 @@ if {$::env(ECO_ROUTE) && ($hold_miss || $electrical || [llength $bare])} {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     dict set touched $name [$block findNet $name]
   }
+
+  # The nets of the cells beside a new or moved cell are routed again too. With only the changed nets unrouted, the
+  # router stopped on r13's database (DRT-1231) at a flop input beside new hold buffers, on a net that it had kept.
+  set halo_x [expr {2 * [$block getDbUnitsPerMicron]}]
+  set halo_y [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach changed $boxes {
+      lassign $changed x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+      break
+    }
+  }
+  utl::report "ECO: [llength $boxes] cells new or moved, [expr {[dict size $touched] - $neighbours}] nets changed, $neighbours nets beside them."
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -31,10 +31,18 @@ if {$parasitics eq "extracted"} {
   if {!$routed} {
     utl::error FLW 941 "$::env(GRAY_ODB) holds no detailed routes to extract."
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/gray_report_$::env(CORNERS).spef
-  read_spef $::env(OBJECTS_DIR)/gray_report_$::env(CORNERS).spef
+  # The hand-off reads the SPEF that it publishes, so that the report and the views share one extraction.
+  if {[info exists ::env(GRAY_SPEF)]} {
+    if {![file isfile $::env(GRAY_SPEF)] || [file size $::env(GRAY_SPEF)] == 0} {
+      utl::error FLW 957 "No SPEF $::env(GRAY_SPEF)."
+    }
+    read_spef $::env(GRAY_SPEF)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/gray_report_$::env(CORNERS).spef
+    read_spef $::env(OBJECTS_DIR)/gray_report_$::env(CORNERS).spef
+  }
 } elseif {$parasitics eq "global_routing"} {
   if {![grt::have_routes]} {
     utl::error FLW 942 "$::env(GRAY_ODB) holds no global routes."
@@ -99,9 +107,7 @@ proc arrival {pin side edge} {
 # Its arrival for the spread is taken at that D pin, rise and fall, less the first stage's own clock arrival, so
 # that the spread is what the capturing flops see.
 set corner $::env(CORNERS)
-set bits_file $::env(REPORTS_DIR)/gray_pointers_${corner}_bits.txt
-set bits [open $bits_file w]
-puts $bits [format "%-5s %-4s %3s %-10s %-10s %8s %11s %11s" lane bus bit from to delay_ps at_rise_ps at_fall_ps]
+set bit_rows {}
 set rows {}
 set misses {}
 foreach bus $buses {
@@ -136,8 +142,8 @@ foreach bus $buses {
       set worst_bit $bit
     }
     lappend relative [expr {$rise - $captured}] [expr {$fall - $captured}]
-    puts $bits [format "%-5s %-4s %3d %-10s %-10s %8.1f %11.1f %11.1f" $lane $side $bit $from $to $delay \
-      [expr {$rise - $captured}] [expr {$fall - $captured}]]
+    lappend bit_rows [format "%-5s %-4s %3d %-10s %-10s %-6s %8.1f %11.1f %11.1f %-7s" $lane $side $bit $from $to \
+      $corner $delay [expr {$rise - $captured}] [expr {$fall - $captured}] [expr {$delay > $max_delay ? "fail" : "pass"}]]
   }
   set spread [expr {[tcl::mathfunc::max {*}$relative] - [tcl::mathfunc::min {*}$relative]}]
   set verdict pass
@@ -152,21 +158,30 @@ foreach bus $buses {
   lappend rows [format "%-5s %-4s %-10s %-10s %-6s %-15s %8.1f %4d %9.1f %-7s" $lane $side $from $to $corner \
     $parasitics $worst $worst_bit $spread $verdict]
 }
-puts $bits "at_rise_ps and at_fall_ps are the arrivals at D less the first stage's own clock arrival"
-close $bits
 
 # REPORT
 
+# The bus table comes first, then every bit of every bus.
 set report_file $::env(REPORTS_DIR)/gray_pointers_$corner.txt
+if {[info exists ::env(GRAY_REPORT)]} {
+  set report_file $::env(GRAY_REPORT)
+}
 set report [open $report_file w]
 puts $report [format "%-5s %-4s %-10s %-10s %-6s %-15s %8s %4s %9s %-7s" lane bus from to corner parasitics \
   delay_ps bit spread_ps verdict]
 puts $report [join $rows \n]
-puts $report "limits: delay $max_delay ps, spread $max_spread ps"
-puts $report "bits: $bits_file"
+puts $report "limits: delay $max_delay ps on every bit, spread $max_spread ps across each bus"
+puts $report ""
+puts $report [format "%-5s %-4s %3s %-10s %-10s %-6s %8s %11s %11s %-7s" lane bus bit from to corner delay_ps \
+  at_rise_ps at_fall_ps verdict]
+puts $report [join $bit_rows \n]
+puts $report "at_rise_ps and at_fall_ps are the arrivals at D less the first stage's own clock arrival"
 close $report
 puts [read [open $report_file]]
 
+if {[llength $rows] != 8 || [llength $bit_rows] != 48} {
+  utl::error FLW 958 "Reported [llength $rows] buses and [llength $bit_rows] bits, expected 8 and 48."
+}
 if {[llength $misses]} {
   utl::error FLW 949 "Gray pointer targets missed at the $corner corner: [join $misses {, }]."
 }
