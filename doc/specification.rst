@@ -991,8 +991,11 @@ there.
   ``write_timing_model`` adds the clock port's driver to every arc. A later
   ``set_input_transition`` or ``set_drive`` does not replace a driving cell in
   OpenSTA, so the script reads a copy of the constraints without that line.
-* The arcs carry the derates of the sign-off constraints (5% on cells and nets, 10%
-  on the SRAMs), so the top must not derate the model's arcs again.
+* The arcs carry no derate, although the session reads the derates of the sign-off
+  constraints. The top must apply its own (5% on cells and nets, 10% on the SRAMs).
+* Each output has a single clock-to-output arc, from the late path, and the top
+  reads it for hold as well. At the receiver that is later than the flat block's
+  early arrival (see Model comparison below).
 * ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` mode and have no arcs.
   The lane and core reset pins have setup arcs only, since their hold paths are
   false. No model is written for shift mode.
@@ -1034,3 +1037,51 @@ FF          func    77.5 ps (lane 3     15.8 ps (lane 3     193.4 to 221.0 ps
 The shift mode gave the same insertion delays as ``func`` at both corners. The r13
 models carry a ``core_clk`` clock tree path of 273.1 ps (minimum, rise) to 318.7 ps
 (maximum, rise) at SS and 184.7 ps to 220.1 ps at FF.
+
+Model comparison
+~~~~~~~~~~~~~~~~
+
+``make model-compare`` runs after ``make handoff``. For each corner it times the
+flat block (the database with ``cbr_demap.spef``), and then the timing model with
+the abstract in a wrapper netlist of one instance. Both sessions take the clocks,
+case analysis and loads of the functional constraints, with propagated clocks, zero
+external delays on the compared ports and no uncertainty. The flat block also takes
+the derates, and it is timed a second time with the driving cells added. The table
+goes to ``reports/model_compare_CORNER.txt``, and the target fails when an item
+cannot be measured on either side. The differences are reported and not judged.
+
+On run r13 at SS (``make -o final model-compare NUM_CORES=2``, 2 minutes 52
+seconds for both corners):
+
+==================================  ========  ========  ==========  ==============
+Item                                Model     Flat      Model less  Driving cells
+                                    (ps)      (ps)      flat (ps)   add (ps)
+==================================  ========  ========  ==========  ==============
+``core_clk`` insertion, minimum     273.1     259.4     13.6        8.5
+``core_clk`` insertion, maximum     318.7     334.6     -15.9       11.0
+``lane0_clk`` insertion, maximum    120.4     126.4     -6.0        22.7
+``ring_clk`` insertion, maximum     147.8     155.2     -7.4        27.0
+``lane0_data[0]`` setup             19.2      29.7      -10.5       -12.2
+``lane0_data[0]`` hold              11.9      22.6      -10.7       16.4
+``chan0_data[0]`` output, late      420.5     442.6     -22.1       11.0
+``chan0_data[0]`` output, early     416.8     380.7     36.1        8.5
+``ring_in_data[0]`` setup           -9.9      2.5       -12.4       -15.9
+``ring_out_data[0]`` output, late   345.0     362.6     -17.6       27.0
+==================================  ========  ========  ==========  ==============
+
+In every clock row the flat figure is the model's times the derate, to 0.1 ps
+(273.1 ps x 0.95 = 259.4 ps, 318.7 ps x 1.05 = 334.6 ps, and 184.7 ps x 0.95 =
+175.5 ps at FF), so the model carries no derate. Every port arc of the model is
+optimistic against the flat block, by 5.8 to 30.7 ps over both corners, as missing
+derates would make it. Output rows give the arrival at the port with the 5 fF
+load. The early clock to output of the model is 26.7 to 36.1 ps later than the flat
+block's at SS and 15.2 to 21.5 ps at FF, which is optimistic for hold at the
+receiver.
+
+The functional constraints set a driving cell (``BUFx4_ASAP7_75t_R``) on every
+input, the six clock ports included. A trial model written from the unchanged
+constraints on r13 at SS carried clock tree paths 8.7 to 25.7 ps longer than the
+hand-off model, setup arcs up to 19.2 ps shorter and hold arcs up to 20.0 ps longer,
+and clock-to-output arcs up to 25.7 ps longer. The hand-off models are written
+without the driving cells, and their clock tree paths match the flat block without
+them.

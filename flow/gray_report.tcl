@@ -142,8 +142,9 @@ foreach bus $buses {
       set worst_bit $bit
     }
     lappend relative [expr {$rise - $captured}] [expr {$fall - $captured}]
+    set bit_verdict [expr {$delay > $max_delay ? "fail" : "pass"}]
     lappend bit_rows [format "%-5s %-4s %3d %-10s %-10s %-6s %8.1f %11.1f %11.1f %-7s" $lane $side $bit $from $to \
-      $corner $delay [expr {$rise - $captured}] [expr {$fall - $captured}] [expr {$delay > $max_delay ? "fail" : "pass"}]]
+      $corner $delay [expr {$rise - $captured}] [expr {$fall - $captured}] $bit_verdict]
   }
   set spread [expr {[tcl::mathfunc::max {*}$relative] - [tcl::mathfunc::min {*}$relative]}]
   set verdict pass

@@ -192,16 +192,17 @@ if {$side eq "flat"} {
   set flat {}
   set in [open $results]
   while {[gets $in line] >= 0} {
-    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+    lassign $line item plain driven
+    if {[llength $line] != 3 || ![string is double -strict $plain] || ![string is double -strict $driven]} {
       utl::error FLW 970 "Can't read the line '$line' of $results."
     }
-    dict set flat [lindex $line 0] [lrange $line 1 2]
+    dict set flat $item [list $plain $driven]
   }
   close $in
 
   set report_file $::env(REPORTS_DIR)/model_compare_$view_corner.txt
   set report [open $report_file w]
-  puts $report "corner $view_corner, model $handoff/cbr_demap_$view_corner.lib against the flat block with the hand-off SPEF"
+  puts $report "corner $view_corner, $handoff/cbr_demap_$view_corner.lib against the flat block with its SPEF"
   puts $report [format "%-30s %10s %10s %10s %14s %10s" item model_ps flat_ps diff_ps flat_drive_ps drive_ps]
   set missing {}
   foreach item $items {
@@ -214,8 +215,8 @@ if {$side eq "flat"} {
     puts $report [format "%-30s %10.1f %10.1f %10.1f %14.1f %10.1f" $item $value $plain [expr {$value - $plain}] \
       $driven [expr {$driven - $plain}]]
   }
-  puts $report "diff_ps is model less flat; flat_drive_ps is the flat block with the driving cells of the functional"
-  puts $report "constraints, and drive_ps what they add"
+  puts $report "diff_ps is model less flat. flat_drive_ps is the flat block with the driving cells of the functional"
+  puts $report "constraints, and drive_ps is what they add."
   foreach item $missing {
     puts $report "MISSING: $item"
   }
