@@ -241,8 +241,8 @@ Code 0 is sent as type 1E, the error block. A 66-bit block is ``{sync[1:0], byte
 ..., byte 7}``, sent from bit 65 down. The 64 bits after the sync header are
 rescrambled with the self-synchronous x^58 + x^39 + 1 scrambler of IEEE 802.3,
 clause 49, in sending order, so t[i] = d[i] ^ t[i-39] ^ t[i-58]. Its history is zero
-at core reset and whenever the channel is enabled. The 66-bit blocks are
-concatenated MSB first into the 32-bit client words.
+at core reset, whenever the channel is enabled, and at each start (see Start rules).
+The 66-bit blocks are concatenated MSB first into the 32-bit client words.
 
 Client output
 -------------

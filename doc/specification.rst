@@ -692,7 +692,8 @@ A channel's checker takes the first start candidate that matches 128 output bits
 descrambles FC-1200 output from zero history. Only a disturbance that the run causes
 itself (a reset, a loss of frame, or a lane that carries another lane's words) may
 move the output to a later candidate, or to an earlier one where the run replays a
-lane file (``reset_sweep``). In every cycle the testbench also holds the
+lane file or steps lanes back by whole frames (``reset_sweep``, ``resets_all`` and
+``bonded_b``). In every cycle the testbench also holds the
 outputs to the port rules. Data keeps its last word between valids, the step code
 stays 0 before reading starts and moves at most once in 256 cycles, valids never
 outrun a pacer model (P += NOMINAL + 8 x code), a disabled channel gives no valid,
@@ -707,7 +708,8 @@ its lanes at 1 ns until they are in frame, and at the case's period from the fra
 where the channel starts. Bonded lanes slow down together 300 words before the
 frame 0 boundary at which lockstep reading can start, because a deskew queue takes
 only half a word per cycle. ``ring``, ``framing`` and ``resets_all`` measure no lane
-rate and play the lanes at about 1 ns throughout, with NOMINAL scaled to match.
+rate and play the lanes at about 1 ns, with NOMINAL scaled to match. ``reset_sweep``
+and ``resets_all`` play them at their own period around each reset alone.
 
 ============  ===============  ==================================================  ======
 Run           Case             What it adds                                        Result
@@ -725,10 +727,15 @@ bonded_a      bonded_a         2 ns lanes in the order 2, 0, 3, 1, logical lane 
                                lane 1 its own words
 bonded_b      bonded_b         real clocks with 600 ns of skew and lanes at        pass
                                different phases. The lane that carries logical
-                               lane 0 is reset during lockstep reading, the
-                               output resumes at a later frame 0, and
-                               REALIGN_COUNT reads at least 1 on channel 0 and 0
-                               on channels 1 to 3
+                               lane 0 is reset for its minimum length during
+                               lockstep reading, the output resumes at a later
+                               frame 0, and REALIGN_COUNT reads at least 1 on
+                               channel 0 and 0 on channels 1 to 3. A core reset
+                               alone for its minimum length follows during
+                               lockstep reading, every lane steps back by two
+                               frames, the output resumes at a frame 0 after
+                               deskew has learned each logical lane again, and
+                               REALIGN_COUNT reads 0 on every channel
 bonded_c      bonded_c         334.7 MHz for 4,200 words, with the NJO, PJO and    pass
                                JC disagreement counters each at least 1 and
                                equal on all four channels
@@ -743,7 +750,10 @@ resets_alone  stm64_jc         two core and three lane resets at minimum length,
                                with a read right after it, the second core reset
                                with ``scan_mode`` = 1, and a ring reset with a
                                packet in its first cycle
-resets_all    workload         all resets together while every channel delivers    pass
+resets_all    workload         while every channel delivers FC-1200, all resets    pass
+                               together, then a core reset alone and a reset of
+                               lane 3 alone for their minimum length at 346.8
+                               MHz, with exact data after each
 ring          stm64_jc         register classes, refusals, 02 from a lane or core  pass
                                in reset, malformed frames, packets around ring
                                reset, two register reads back to back, overhead
@@ -769,7 +779,9 @@ reset_sweep   stm64_jc         lane, core and all resets at minimum length,     
                                (see below), each lane and core reset cutting a
                                status read at another ring cycle of its
                                handshake, and a read in the first ring cycle
-                               after each reset
+                               after each reset. Ring resets alone at minimum
+                               length in each ring cycle of a lane read, a core
+                               read and two configuration writes
 ============  ===============  ==================================================  ======
 
 In ``reset_sweep`` the lanes run at 1 ns between resets and at their own period
@@ -790,9 +802,11 @@ Reset         Count  Starts                                                 Read
 ============  =====  =====================================================  =========================
 lane alone    20     lane N at 12N + 0.75k core cycles after a word of its  LANE_STATUS of that lane,
                      own (k = 0 to 4), the lanes in turn                    ring cycles 0 to 19
-core alone    8      12 core cycles after the frame alignment word of lane  CHAN_STATUS of channel 0,
-                     0 or lane 2 in turn, then one lane cycle and 0.84      ring cycles 5 to 12
-                     core cycles later at each turn of that lane
+core alone    8      12 core cycles after the frame alignment word of lane  CHAN_STATUS of channels 0
+                     0 or lane 2 in turn, then one lane cycle and 0.84      to 3 in turn, ring cycles
+                     core cycles later at each turn of that lane            5 to 12
+ring alone    36     ring cycle k of a packet train (k = 0 to 35), lanes    all four packets of the
+                     0 to 3 and channels 0 to 3 in turn                     train
 all together  5      26 + 0.75k core cycles after a word of lane 0 and,     none (ring reset)
                      within 0.06 core cycles, after a word of lane 2
 ============  =====  =====================================================  =========================
@@ -800,7 +814,8 @@ all together  5      26 + 0.75k core cycles after a word of lane 0 and,     none
 Lanes 0 and 1, and lanes 2 and 3, share their edges through the core and all-reset
 sweeps, so those starts hold for all four lanes. Within a lane cycle the starts of
 each lane lie at most 0.84 core cycles apart for each kind of reset. A ring cycle
-counts from the edge after which the testbench drives the first byte of the read.
+counts from the edge after which the testbench drives the first byte of the read,
+or of the train.
 
 After a lane reset the lane replays its file from the frame before its first
 IN_FRAME word, and a core reset makes every lane step back by whole frames, which
@@ -814,14 +829,41 @@ keeps it in frame. The checks are:
   01, or 00 with status 02. The last answer of the domain before the reset
   (EB_OVERFLOW_COUNT 00, or FILL) is no such value, so a stale answer shows.
 * The read in the first ring cycle after the reset returns 01 and the reset value
-  (LANE_STATUS 02, CHAN_STATUS 00, or 01 once lane 0 has driven a frame alignment
-  word after the reset began), and no reply follows it.
+  (LANE_STATUS 02, CHAN_STATUS 00, or 01 once the channel's lane has driven a frame
+  alignment word after the reset began), and no reply follows it.
 * At the end every lane is in frame with zero counters, including
   EB_OVERFLOW_COUNT, which is also read before each lane reset.
 
 Reads cut at ring cycles 0 to 10 of a lane read and 5 to 10 of a core read returned
 02, and later ones the value before the reset. Every read in the first ring cycle
 after a reset returned 01 with the reset value.
+
+Ring resets alone come after the lane resets. Each is asserted for 16 ring cycles
+from cycle k of a train of four packets, six cycles apart: a read of LANE_STATUS of
+one lane, a read of byte 0 of the overhead window of one channel, and writes of 0F
+to LANE_EN and CHAN_EN. The testbench stands for a node upstream that is in reset
+too, so the train stops where the reset starts. A packet is taken five cycles after
+its first byte and its last byte leaves 17 cycles after it, so k = 0 to 35 places a
+reset in each of cycles 0 to 17 of every packet. Every overhead window must first
+read F6 at byte 0, which it must do within two frames of its channel's start. The
+first ring reset comes while every channel delivers. The checks are:
+
+* A byte that enters in cycle e of the train leaves the node only if e + 12 <= k,
+  so the reply to packet j shows exactly min(5, k - 11 - 6j) bytes, or none. They
+  are the bytes of the normal reply: hop FF, command, address, DATA (in frame or
+  out of frame for LANE_STATUS, F6 for the window, 0F for a write) and status 01.
+* From the first cycle after the reset, reads of EB_OVERFLOW_COUNT of the lane,
+  REALIGN_COUNT of the channel, LANE_EN and CHAN_EN return 01 with 00, and no other
+  reply comes. A stale answer of either domain (LANE_STATUS or F6) would show.
+* No channel gives a valid from the first reset on. A CHAN_EN write that a late
+  reset lets through enables channels with NOMINAL 0, which never tick.
+* At the end the lanes step back to their first frame, the device is configured
+  again, and every channel must resume at a start candidate and match.
+
+LANE_STATUS is only held to in frame or out of frame here, because this
+specification does not say whether a disabled lane keeps its frame. Every reply
+showed the predicted number of bytes, none for k up to 11, and every read after a
+ring reset returned 01 with 00.
 
 ``reset_sweep`` came after the sign-off run below. In three bench checks of all
 twelve runs (``signoff run --only lock,design,bench``, once with ``mutants``) every
@@ -833,6 +875,71 @@ whose elastic-buffer reader does not discard after a core reset, ``reset_sweep``
 failed while ``resets_alone`` and ``resets_all`` passed::
 
     BENCH FAIL reset_sweep: read of 090 in the first ring cycle after the reset returned 01 status 01 at 21938.6 ns
+
+``bonded_b`` and ``resets_all`` hold the resets alone in bonded mode and with
+FC-1200 traffic. In ``bonded_b`` the lane reset lasts its minimum length (16 cycles
+at 346.8 MHz) and ends at least 24 words before the lane's next frame alignment
+word. The core reset alone that follows starts while no lane is within 80 words of
+its frame alignment word, and 4.4 ns into it every lane steps back by 8,160 words.
+The lanes run at 1 ns until 300 words before the first frame 0 boundary that
+follows a frame alignment word of every lane, because deskew must learn each
+logical lane again. The output resumed at a frame 0 start candidate, and
+REALIGN_COUNT read 1 on channel 0 before the core reset and 0 on every channel at
+the end.
+
+``resets_all`` plays the ``workload`` lanes at 1 ns. Its resets together are the
+same as before, with the lanes at 1 ns for 16 lane cycles, and the channels resumed
+at candidate 6 as before. After its core reset alone every lane steps back by whole
+frames as in ``reset_sweep``, and every channel resumed at a start candidate. The
+reset of lane 3 alone failed on the RTL frozen at 5f676e0, which is the reason for the
+one RTL change since (see RTL freeze)::
+
+    BENCH FAIL channel 3: output word 1564 (expected word at bit 241408): expected 19a3c66d actual 2c0ab500, first difference at bit 2, no later start candidate follows the mismatch
+
+In a trial run whose checker could skip output, a lane 3 reset 660 words into a
+client frame was followed, about 0.2 us after the lane's IN_FRAME word, by 1,584
+words that completed that client frame, which is too early for a new GFP hunt. The
+FC-1200 path was cleared only by core reset and by disable, so GFP delineation kept
+SYNC and its place in the client frame while its channel dropped out on words with
+``in_frame`` = 0. With the change the run passes.
+
+Each addition was seen failing on a scratch copy of the RTL with one fault planted:
+
+* A reading-started flag of channels 1 to 3 that core reset does not clear, in the
+  core status reads. ``reset_sweep`` failed at the first core reset that cut a read
+  of channel 1::
+
+      BENCH FAIL reset_sweep: read of 0b0 in the first ring cycle after the reset returned 20 status 01 at 15558.6 ns
+
+* LANE_EN and CHAN_EN that ring reset does not clear. ``reset_sweep`` failed at its
+  first ring reset::
+
+      BENCH FAIL reset_sweep: ring reset in cycle 0 of the train: read of 002 after the reset returned 5 bytes ff00020f01 at 93013.6 ns
+
+* REALIGN_COUNT cleared while BONDED is 0 instead of by core reset. ``bonded_b``
+  failed after its core reset, and ``bonded_a`` passed::
+
+      BENCH FAIL bonded_b: REALIGN_COUNT reads 1 without a disturbance at 34238.6 ns
+
+``resets_all`` failed on the RTL of 5f676e0 at the lane reset that it was extended for.
+Request toggles of the ring that keep their state through ring reset, and node
+packet slots that keep theirs, passed ``reset_sweep`` on scratch copies, and so
+did an FC-1200 path that core reset does not clear in ``resets_all``, and deskew
+queues that keep their logical lane through core reset in ``bonded_b``. They change
+nothing at the ports: the 16-cycle ring reset outlasts every handshake and slot,
+the channel enable falls during a core reset and clears the FC-1200 path, and the
+deskew mode register falls during a core reset and clears the queues.
+
+With the RTL change every run passes. Its check on the RTL change (``signoff run
+--only lock,design,bench,coverage,mutants``, with a detailed route running beside it)
+took 29.5 s of simulation, where the runs before this revision took 26.9 s, and gave
+1,227 of 1,235 lines, 549 of 552 branches, and 29 of 30 and 18 of 20 mutants, the same
+three surviving as below. Simulated time grows from 435 us to 483 us. A bench check
+of the same runs on a machine loaded by a detailed route and two timing sessions took
+41.6 s. In a first order of
+``resets_all``, whose resets together made every lane replay its file, the mutant
+of GFP delineation that trusts the x^43 history at once survived, because no hunt
+then started on an idle frame. The resets together therefore stay as they were.
 
 All eleven runs pass in the sign-off run on the content of commit f2e79e5
 (``signoff run --only lock,design,bench,coverage,mutants``), which gave the figures
@@ -880,15 +987,22 @@ to 4 (channels 0 and 2, control logic)    late, behind four stale words, and the
 
 Known weaknesses:
 
-* ``resets_all`` and ``reset_sweep`` start from running traffic, not from a random
-  start state. Sign-off's gate-level simulation runs every run from three random
-  starts and from all ones.
-* ``reset_sweep`` runs in independent mode on STM-64 lanes only, cuts reads of channel 0
-  status alone, and sweeps no ring reset alone (``resets_alone`` has one). Its all-reset starts
-  are not timed from a frame alignment word, so a stale word from before such a
-  reset shows only if it starts a frame. A lane reset that zeroes the write pointer
-  alone passes the run, because the reader discards up to the zeroed pointer as
-  this specification allows.
+* ``resets_all``, ``reset_sweep`` and ``bonded_b`` start from running traffic, not
+  from a random start state. Sign-off's gate-level simulation runs every run from
+  three random starts and from all ones.
+* ``reset_sweep`` runs in independent mode on STM-64 lanes only. The bonded and
+  FC-1200 resets alone (``bonded_b``, ``resets_all``) are single starts, not swept
+  over a transfer. The all-reset starts of ``reset_sweep`` are not timed from a
+  frame alignment word, so a stale word from before such a reset shows only if it
+  starts a frame. A lane reset that zeroes the write pointer alone passes the run,
+  because the reader discards up to the zeroed pointer as this specification
+  allows.
+* The ring resets of ``reset_sweep`` cut packets whose node upstream is in reset
+  too. Packets that start during a ring reset are sent only in ``ring``.
+* No run has a loss of frame on an FC-1200 lane without a reset. It drops the
+  channel out as the lane reset of ``resets_all`` does, and takes the same restart.
+* The runs take 29.5 s of simulation, but up to 41.6 s on a heavily loaded machine,
+  over the 40 s that sign-off asks of them together.
 * The bonded justification counters and REALIGN_COUNT are checked against lower
   bounds, not exact counts.
 * The reads cut by a core reset and the release of lane 3 with its FAS word on the
@@ -938,8 +1052,14 @@ so no project script repeats them.
 RTL freeze
 ----------
 
-RTL freeze is declared on the RTL of commit 5f676e0, which no later run has asked to
-change. ``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
+RTL freeze was declared on the RTL of commit 5f676e0. It has been lifted once, for the
+failure of ``resets_all`` after a reset of lane 3 alone with FC-1200 traffic (see
+Verification). The FC-1200 path of a channel is now also cleared in the cycle that
+carries the first word of each run (``restart`` of ``fc_path``, from ``class_begin``
+of ``chan_demap``), so that GFP hunts again and the rescrambler history is zero after
+the channel drops out, as the start rules of the ports-and-registers note ask. No
+other RTL line changed, and the RTL is frozen again with that change.
+``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
 254.88 um with the core 1.08 um inside (157.68 um x 252.72 um, four stripes of
 63.18 um), which is what the sizing rule above gives for the frozen netlist. Run r08
 placed it at 53.1% utilization. ``floorplan.py`` now holds these figures and prints

@@ -332,6 +332,7 @@ module chan_demap #(
     .clk             (clk),
     .rst             (rst),
     .enable          (enable && fc_mode),
+    .restart         (class_begin),
     .scan_en         (scan_en),
     .in_valid        (compact_valid && fc_mode),
     .in_data         (compact_data),

@@ -5,6 +5,7 @@ module fc_path #(
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     enable,
+  input  logic                     restart,   // first word of a run follows
   input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [31:0]              in_data,
@@ -14,9 +15,10 @@ module fc_path #(
   output logic                     hec_error_pulse
 );
 
+  // A new run starts the chain afresh, so that GFP hunts again after the channel drops out.
   logic clear;
 
-  assign clear = rst || !enable;
+  assign clear = rst || !enable || restart;
 
   // INPUT FIFO
   // The front stages advance together. They stop only while a finished 513-bit block waits

@@ -1038,12 +1038,14 @@ module cbr_demap_tb;
     quiet_channels = 4'h0;
   endtask
 
-  // A lane whose logical number is 0 is reset while the lanes are read in
-  // lockstep, so deskew loses it and realigns. The lanes run fast while it
-  // locks again, and reading resumes at the frame 0 boundary of its lock.
-  // They speed up only once reading has stopped, which is at most 464 words
-  // after the reset: the queue of the reset lane still holds up to the 208
-  // words of skew, and another queue overflows 256 words after that.
+  // A lane whose logical number is 0 is reset for its minimum length while
+  // the lanes are read in lockstep, so deskew loses it and realigns. The
+  // reset ends at least 24 words before the lane's next frame alignment word,
+  // which the lane then finds. The lanes run fast while it locks again, and
+  // reading resumes at the frame 0 boundary of its lock. They speed up only
+  // once reading has stopped, which is at most 464 words after the reset:
+  // the queue of the reset lane still holds up to the 208 words of skew, and
+  // another queue overflows 256 words after that.
   task automatic realign_after_lane_reset();
     int lane;
     int found [4];
@@ -1056,10 +1058,12 @@ module cbr_demap_tb;
         lane = candidate;
     arm_channels(4'hF, 1'b0);
     realigned = 1'b1;
+    while (frame_position(lane) < 100 || frame_position(lane) > FRAME_WORDS - 100)
+      wait_lane_edge(lane);
     wait_lane_edge(lane);
     #(0.3 * lane_period[lane]);
     lane_rst_n[lane] = 1'b0;
-    next_frame_word(lane, lane_index[lane] + 600, own_word);
+    next_frame_word(lane, lane_index[lane] + 40, own_word);
     for (int other = 0; other < 4; other++)
       found[other] = in_frame_word[other];
     found[lane] = own_word + FRAME_WORDS;
@@ -1068,8 +1072,52 @@ module cbr_demap_tb;
       lane_fast_from[other] = lane_index[lane] + 500;
       lane_fast_until[other] = slow_word;
     end
-    release_lane_before(lane, own_word);
+    #(16.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
     wait_words(4'hF, minimum_after_resync, "before the output resumed after the realignment");
+  endtask
+
+  // Core reset alone for its minimum length while the lanes are read in
+  // lockstep. Early in the reset every lane steps back by the same two
+  // frames, which keeps the skew and the frame alignment, and the jump
+  // reaches the elastic buffers while the lanes do not write. The lanes run
+  // fast until shortly before the first frame 0 boundary that follows a
+  // frame alignment word of every lane after the reset, because deskew must
+  // learn each logical lane again. The reset clears REALIGN_COUNT, so it is
+  // read before the reset and must read 0 at the end.
+  localparam int REWIND_WORDS = 2 * FRAME_WORDS;
+
+  task automatic realign_after_core_reset();
+    int      found [4];
+    int      slow_word;
+    realtime start;
+
+    for (int channel = 0; channel < 4; channel++)
+      check_realign_count(channel);
+    realigned = 1'b0;
+    arm_restart_channels(4'hF);
+    for (int lane = 0; lane < 4; lane++)
+      while (frame_position(lane) < 80 || frame_position(lane) > FRAME_WORDS - 80)
+        wait_lane_edge(lane);
+    wait_lane_edge(0);
+    start = clear_of_edges($realtime + 0.3 * lane_period[0]);
+    #(start - $realtime);
+    core_rst_n = 1'b0;
+    #(4.4);
+    for (int lane = 0; lane < 4; lane++) begin
+      jump_word[lane] = lane_index[lane] - REWIND_WORDS;
+      jump_count[lane]++;
+      next_frame_word(lane, jump_word[lane] + 40, found[lane]);
+    end
+    slow_down_word(found, slow_word);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_fast_from[lane] = jump_word[0] - 4;
+      lane_fast_until[lane] = slow_word;
+    end
+    #(32.0 * core_period - ($realtime - start));
+    core_rst_n = 1'b1;
+    $display("core reset at %0.2f ns, lanes back to word %0d, reading can start at word %0d", start, jump_word[0], slow_word + SLOW_DOWN_WORDS);
+    wait_words(4'hF, minimum_after_resync, "before the output resumed after the core reset");
   endtask
 
   // ERRORED GFP HEADER
@@ -1162,8 +1210,10 @@ module cbr_demap_tb;
 
     wait_enough_words();
     window_open = 1'b0;
-    if (test_name == "bonded_b")
+    if (test_name == "bonded_b") begin
       realign_after_lane_reset();
+      realign_after_core_reset();
+    end
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes_used[lane]) begin
         check_lane_in_frame(lane);
@@ -1172,7 +1222,7 @@ module cbr_demap_tb;
     end
     for (int channel = 0; channel < 4; channel++) begin
       if (channels_used[channel]) begin
-        check_channel_status(channel, test_name == "stress" || realigned);
+        check_channel_status(channel, test_name == "stress" || test_name == "bonded_b");
         if (test_name == "stm64_jc")
           check_justification_counters(channel);
       end
@@ -1281,11 +1331,24 @@ module cbr_demap_tb;
 
   // ALL RESETS TOGETHER
 
+  // Lanes run at 1 ns, with NOMINAL to match. While every channel delivers
+  // FC-1200, all resets start together at a random point, as before the
+  // resets alone were added. A core reset alone then steps every lane back
+  // by whole frames, and a lane reset alone comes last, for which its lane
+  // replays its file. Both last their minimum length with the lanes at
+  // their own period, and every channel must give exact data after each.
   task automatic run_resets_all();
-    int target;
+    int      target;
+    realtime start;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      nominal[lane] = 24'($rtoi(real'(nominal[lane]) * lane_clock[lane] / lock_period + 0.5));
+      lane_switch[lane] = 1 << 30;
+      replay_first[lane] = lane_first[lane];
+    end
     bring_up();
 
-    // reset at a random point while every channel delivers
+    // all together
     wait_words(4'hF, 100, "before the output started");
     target = lane_index[0] + int'($urandom(seed) % 500);
     wait (lane_index[0] >= target);
@@ -1299,19 +1362,19 @@ module cbr_demap_tb;
     ring.assert_reset();
     fork
       begin
-        #(16.0 * lane_period[0]);
+        #(16.0 * lock_period);
         lane_rst_n[0] = 1'b1;
       end
       begin
-        #(16.0 * lane_period[1]);
+        #(16.0 * lock_period);
         lane_rst_n[1] = 1'b1;
       end
       begin
-        #(16.0 * lane_period[2]);
+        #(16.0 * lock_period);
         lane_rst_n[2] = 1'b1;
       end
       begin
-        #(16.0 * lane_period[3]);
+        #(16.0 * lock_period);
         lane_rst_n[3] = 1'b1;
       end
       begin
@@ -1324,8 +1387,38 @@ module cbr_demap_tb;
       end
     join
     program_device(lanes_used);
-
     wait_words(4'hF, minimum_after_resync, "before the output resumed after the resets");
+
+    // core alone, with no lane near its frame alignment word
+    arm_restart_channels(4'hF);
+    for (int lane = 0; lane < 4; lane++)
+      while (frame_position(lane) < 64 || frame_position(lane) > FRAME_WORDS - 64)
+        wait_lane_edge(lane);
+    lane_slow = 4'hF;
+    #10;
+    wait_lane_edge(0);
+    start = clear_of_edges($realtime + 0.3 * lane_period[0]);
+    #(start - $realtime);
+    core_rst_n = 1'b0;
+    #(4.4);
+    rewind_lanes();
+    #(32.0 * core_period - 4.4);
+    core_rst_n = 1'b1;
+    read_after_reset(channel_status(3, CHAN_STATUS));
+    lane_slow = 4'h0;
+    wait_words(4'hF, minimum_after_resync, "before the output resumed after the core reset");
+
+    // Lane 3 alone. The files of the other lanes may end meanwhile, which
+    // their checkers allow.
+    arm_restart_channels(4'h8);
+    lane_slow = 4'hF;
+    #10;
+    wait_lane_edge(3);
+    start = clear_of_edges($realtime + 0.3 * lane_period[3]);
+    replay_after_reset(3, start);
+    read_after_reset(lane_register(3, LANE_STATUS));
+    lane_slow = 4'h0;
+    wait_words(4'h8, minimum_after_resync, "before channel 3 resumed after its lane reset");
     check_minimum_words(minimum_words);
   endtask
 
@@ -1453,10 +1546,12 @@ module cbr_demap_tb;
   endtask
 
   // Resets a lane (target 0 to 3) or the core (target -1) for its minimum
-  // length from the given start. A status read of the same domain starts a
-  // number of ring cycles before the reset, and another read starts in the
-  // first ring cycle after the reset ends.
-  task automatic sweep_reset(input int target, input realtime start, input int ring_cycles, input string what);
+  // length from the given start. A status read of the same domain (CHAN_STATUS
+  // of the given channel for the core) starts a number of ring cycles before
+  // the reset, and another read starts in the first ring cycle after the
+  // reset ends.
+  task automatic sweep_reset(input int target, input realtime start, input int ring_cycles, input string what,
+                             input int channel = 0);
     logic [9:0] address;
     logic [9:0] cut_read [$];
     logic [9:0] next_read [$];
@@ -1468,7 +1563,7 @@ module cbr_demap_tb;
     logic       next_correct;
     string      phases;
 
-    address = target >= 0 ? lane_register(target, LANE_STATUS) : channel_status(0, CHAN_STATUS);
+    address = target >= 0 ? lane_register(target, LANE_STATUS) : channel_status(channel, CHAN_STATUS);
     length = target >= 0 ? 16.0 * lane_period[target] : 32.0 * core_period;
     read_packet(address, cut_read);
     read_packet(address, next_read);
@@ -1506,17 +1601,17 @@ module cbr_demap_tb;
       cut_correct = cut_reply[4] == DONE ? (cut_reply[3] & 8'hCF) == 8'h01 || cut_reply[3] == 8'h02 : cut_reply[3] == 8'h00;
     else
       cut_correct = cut_reply[4] == DONE ? (cut_reply[3] & 8'hF3) == 8'h21 || cut_reply[3] == 8'h00 : cut_reply[3] == 8'h00;
-    $display("reset_sweep: %s reset at %0.2f ns, %s, ring cycle %0d of a read (%02h status %02h), next read %02h status %02h, lane phases%s",
-             target >= 0 ? $sformatf("lane %0d", target) : "core", start, what, ring_cycles,
+    $display("reset_sweep: %s reset at %0.2f ns, %s, ring cycle %0d of a read of %03h (%02h status %02h), next read %02h status %02h, lane phases%s",
+             target >= 0 ? $sformatf("lane %0d", target) : "core", start, what, ring_cycles, address,
              cut_reply[3], cut_reply[4], next_reply[3], next_reply[4], phases);
     if (!cut_correct || (cut_reply[4] != DONE && cut_reply[4] != UNAVAILABLE))
       fail($sformatf("read of %03h cut by the reset returned %02h status %02h", address, cut_reply[3], cut_reply[4]));
-    // Channel 0 may have started on a frame alignment word driven after the
-    // reset began, but not on one from before.
+    // The channel may have started on a frame alignment word of its lane
+    // driven after the reset began, but not on one from before.
     if (target >= 0)
       next_correct = next_reply[3] == 8'h02;
     else
-      next_correct = next_reply[3] == 8'h00 || (next_reply[3] == 8'h01 && frame_start_drive[0] > start);
+      next_correct = next_reply[3] == 8'h00 || (next_reply[3] == 8'h01 && frame_start_drive[channel] > start);
     if (next_reply[4] != DONE || !next_correct)
       fail($sformatf("read of %03h in the first ring cycle after the reset returned %02h status %02h",
                      address, next_reply[3], next_reply[4]));
@@ -1565,21 +1660,24 @@ module cbr_demap_tb;
     // lane 2 (334.7 and 346.8 MHz). Each start of a lane is one lane cycle
     // and 0.84 core cycles after its last, which follows the word through
     // its transfer. Its channel must then restart one frame later, and a
-    // stale word would start it early. The last answer of the core domain
-    // before each reset must differ from every value that the cut read may
-    // return, so that a stale answer shows.
+    // stale word would start it early. The cut read takes the channels in
+    // turn. The last answer of the core domain before each reset must differ
+    // from every value that the cut read may return, so that a stale answer
+    // shows.
     for (int step = 0; step < 8; step++) begin
       reference = step % 2 == 0 ? 0 : 2;
       offset = 12.0 + real'(step / 2) * (lane_period[reference] / core_period + 0.84);
       wait_frame_position(reference, FRAME_WORDS - 400);
-      read_register(channel_status(0, FILL), fill);
+      read_register(channel_status(step % 4, FILL), fill);
       if (fill == 8'h00 || (fill & 8'hF3) == 8'h21)
-        fail($sformatf("FILL of channel 0 reads %02h before a core reset, which a cut read of CHAN_STATUS could return", fill));
+        fail($sformatf("FILL of channel %0d reads %02h before a core reset, which a cut read of CHAN_STATUS could return",
+                       step % 4, fill));
       arm_restart_channels(4'hF);
       wait_frame_position(reference, FRAME_WORDS - 60);
       lane_slow = 4'hF;
       frame_start_time(reference, offset, start, word);
-      sweep_reset(-1, start, 5 + step, $sformatf("%0.2f core cycles after word %0d of lane %0d", offset, word, reference));
+      sweep_reset(-1, start, 5 + step, $sformatf("%0.2f core cycles after word %0d of lane %0d", offset, word, reference),
+                  step % 4);
       lane_slow = 4'h0;
       wait_words(4'hF, minimum_after_resync, $sformatf("before the output resumed after core reset %0d", step));
     end
@@ -1607,6 +1705,8 @@ module cbr_demap_tb;
       wait_words(4'hF, minimum_after_resync, $sformatf("before the output resumed after lane reset round %0d", round));
     end
 
+    ring_resets_alone();
+
     for (int step = 0; step < 5; step++)
       all_resets_at(26.0 + 0.75 * real'(step));
 
@@ -1617,6 +1717,168 @@ module cbr_demap_tb;
     for (int channel = 0; channel < 4; channel++)
       check_channel_status(channel, 1'b1);
     check_minimum_words(minimum_words);
+  endtask
+
+  // RING RESETS ALONE
+
+  // A train of four packets six ring cycles apart: a read of LANE_STATUS of
+  // a lane, a read of byte 0 of a channel's overhead window, and writes of
+  // 0F to LANE_EN and CHAN_EN. Each packet is five bytes and a gap.
+  localparam int TRAIN_PACKETS = 4;
+  localparam int PACKET_CYCLES = 6;
+
+  function automatic logic [7:0] train_byte(input logic [9:0] address [TRAIN_PACKETS], input logic [TRAIN_PACKETS-1:0] write,
+                                            input int packet, input int position, input logic [7:0] value);
+    case (position)
+      0: return 8'h00;
+      1: return {write[packet], 5'b00000, address[packet][9:8]};
+      2: return address[packet][7:0];
+      3: return value;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // Ring reset for its minimum length of 16 cycles, starting in the given
+  // cycle of the train. The node upstream is taken to be in reset as well,
+  // so the train stops there. From the first cycle after the reset a second
+  // train reads a lane counter and a channel counter that must be 00, and
+  // LANE_EN and CHAN_EN, which ring reset returned to 0.
+  task automatic ring_reset_step(input int cycle);
+    logic [9:0]  cut_address [TRAIN_PACKETS];
+    logic [9:0]  next_address [TRAIN_PACKETS];
+    logic [3:0]  cut_write;
+    logic [7:0]  cut_value [TRAIN_PACKETS];
+    logic [9:0]  script [$];
+    logic [63:0] reply;
+    logic [7:0]  expected;
+    logic [7:0]  actual;
+    int          lane;
+    int          channel;
+    int          length;
+    int          visible;
+    int          replies_seen;
+
+    lane = cycle % 4;
+    channel = (cycle / 4) % 4;
+    cut_address[0] = lane_register(lane, LANE_STATUS);
+    cut_address[1] = overhead_window(channel, 0);
+    cut_address[2] = LANE_EN_ADDRESS;
+    cut_address[3] = CHAN_EN_ADDRESS;
+    cut_write = 4'b1100;
+    cut_value[0] = 8'h00;
+    cut_value[1] = 8'h00;
+    cut_value[2] = 8'h0F;
+    cut_value[3] = 8'h0F;
+    next_address[0] = lane_register(lane, EB_OVERFLOW_COUNT);
+    next_address[1] = channel_status(channel, REALIGN_COUNT);
+    next_address[2] = LANE_EN_ADDRESS;
+    next_address[3] = CHAN_EN_ADDRESS;
+
+    for (int entry = 0; entry < cycle && entry < TRAIN_PACKETS * PACKET_CYCLES; entry++)
+      script.push_back({1'b1, entry % PACKET_CYCLES < 5,
+                        train_byte(cut_address, cut_write, entry / PACKET_CYCLES, entry % PACKET_CYCLES,
+                                   cut_value[entry / PACKET_CYCLES])});
+    for (int entry = script.size(); entry < cycle; entry++)
+      script.push_back({2'b10, 8'h00});
+    for (int entry = 0; entry < 16; entry++)
+      script.push_back({2'b00, 8'h00});
+    for (int entry = 0; entry < TRAIN_PACKETS * PACKET_CYCLES; entry++)
+      script.push_back({1'b1, entry % PACKET_CYCLES < 5,
+                        train_byte(next_address, 4'b0000, entry / PACKET_CYCLES, entry % PACKET_CYCLES, 8'h00)});
+
+    ring.flush();
+    disturb_channels(4'hF);
+    ring.play(script);
+    ring_idle(16);
+
+    // The byte that enters in train cycle e leaves 12 cycles later, so only
+    // bytes with e + 12 <= cycle leave before the reset holds the output at 0.
+    replies_seen = 0;
+    for (int packet = 0; packet < TRAIN_PACKETS; packet++) begin
+      visible = cycle - 11 - PACKET_CYCLES * packet;
+      if (visible <= 0)
+        continue;
+      if (visible > 5)
+        visible = 5;
+      if (ring.replies.size() == 0)
+        fail($sformatf("ring reset in cycle %0d of the train: no reply to packet %0d", cycle, packet));
+      reply = ring.replies.pop_front();
+      length = ring.reply_lengths.pop_front();
+      replies_seen++;
+      if (length != visible)
+        fail($sformatf("ring reset in cycle %0d of the train: %0d bytes of the reply to packet %0d left the node, expected %0d",
+                       cycle, length, packet, visible));
+      for (int position = 0; position < length; position++) begin
+        actual = reply[63 - 8 * position -: 8];
+        expected = position == 0 ? 8'hFF : position == 4 ? DONE
+                   : train_byte(cut_address, cut_write, packet, position, cut_value[packet]);
+        // LANE_STATUS shows in frame or out of frame, and bits 5:4 hold MFAS
+        // bits in independent operation. Byte 0 of a frame is F6.
+        if (packet == 0 && position == 3)
+          expected = (actual & 8'hCF) == 8'h01 || (actual & 8'hCF) == 8'h02 ? actual : 8'h01;
+        if (packet == 1 && position == 3)
+          expected = 8'hF6;
+        if (actual != expected)
+          fail($sformatf("ring reset in cycle %0d of the train: byte %0d of the reply to packet %0d (%03h) is %02h, expected %02h",
+                         cycle, position, packet, cut_address[packet], actual, expected));
+      end
+    end
+
+    for (int packet = 0; packet < TRAIN_PACKETS; packet++) begin
+      if (ring.replies.size() == 0)
+        fail($sformatf("ring reset in cycle %0d of the train: no reply to read %0d after the reset", cycle, packet));
+      reply = ring.replies.pop_front();
+      length = ring.reply_lengths.pop_front();
+      if (length != 5 || reply[63:24] != {8'hFF, 6'h00, next_address[packet][9:8], next_address[packet][7:0], 8'h00, DONE})
+        fail($sformatf("ring reset in cycle %0d of the train: read of %03h after the reset returned %0d bytes %010h",
+                       cycle, next_address[packet], length, reply[63:24]));
+    end
+    if (ring.replies.size() != 0)
+      fail($sformatf("ring reset in cycle %0d of the train: %0d more replies", cycle, ring.replies.size()));
+    $display("reset_sweep: ring reset in cycle %0d of the train (lane %0d, channel %0d), %0d cut replies", cycle, lane,
+             channel, replies_seen);
+  endtask
+
+  // Packets are taken five cycles after their first byte, and their last
+  // byte leaves 17 cycles after it, so cycles 0 to 35 of the train place a
+  // reset in each of cycles 0 to 17 of every packet. Every overhead window
+  // must first hold a complete frame, which takes at most two frames after
+  // its channel started. The first reset comes in mid-traffic and stops
+  // every lane and channel, and the lanes then run at their own period. At
+  // the end the lanes step back to their first frame, away from its frame
+  // alignment word, the device is configured again and every channel must
+  // resume exactly. A CHAN_EN write that a late reset lets through enables
+  // channels with NOMINAL 0, which never tick.
+  task automatic ring_resets_alone();
+    logic [7:0] value;
+    realtime    limit;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      limit = $realtime + 2.0 * FRAME_WORDS * lane_period[channel];
+      do begin
+        read_register(overhead_window(channel, 0), value);
+        if (value != 8'hF6 && $realtime > limit)
+          fail($sformatf("byte 0 of the overhead window of channel %0d reads %02h two frames after its start", channel, value));
+      end while (value != 8'hF6);
+    end
+
+    // no channel may deliver once the first reset has disabled it
+    arm_restart_channels(4'hF);
+    ring_reset_step(0);
+    lane_slow = 4'hF;
+    quiet_channels = 4'hF;
+    for (int cycle = 1; cycle < TRAIN_PACKETS * PACKET_CYCLES + 12; cycle++)
+      ring_reset_step(cycle);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      while (frame_position(lane) < 16 || frame_position(lane) > FRAME_WORDS - 16)
+        @(posedge lane_clk[lane]);
+      jump_word[lane] = in_frame_word[lane] - FRAME_WORDS + frame_position(lane);
+      jump_count[lane]++;
+    end
+    lane_slow = 4'h0;
+    program_device(lanes_used);
+    wait_words(4'hF, minimum_after_resync, "before the output resumed after the ring resets");
   endtask
 
   task automatic replay_after_reset(input int lane, input realtime start);
@@ -2367,10 +2629,8 @@ module cbr_demap_tb;
       end
       "resets_all": begin
         case_dir = "tests/cases/workload";
-        for (int lane = 0; lane < 4; lane++)
-          clock_ratio[lane] = FAST_RATIO;
-        // 100 words before the resets and 300 after, because lane 3 of the
-        // case ends half a frame after its channel can resume
+        lock_period = 1.0;
+        nominal_follows_clock = 1'b0;
         minimum_words = 400;
       end
       "reset_sweep": begin
