@@ -209,6 +209,34 @@ utilization: $(REPORT_BUILT_BY)
 	openroad -no_splash -exit -threads 1 -python flow/utilization.py --start --odb $(RESULTS)/3_place.odb
 	openroad -no_splash -exit -threads 1 -python flow/utilization.py --odb $(RESULTS)/$(REPORT_STAGE).odb
 
+# HOLD AND POWER CLASSES
+
+.PHONY: hold-classes power-classes
+
+# The hold endpoints are timed on the clock tree database with its hold buffers taken out, in the flow constraints and
+# in each mode, one corner a session, and each hold buffer of REPORT_STAGE is traced to the endpoints that it serves.
+HOLD_BEFORE ?= 4_1_cts
+
+hold-classes: $(REPORT_BUILT_BY)
+	status=0; for mode in flow func shift; do for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/hold_classes.tcl) RUN_LOG_NAME_STEM=hold_classes_$${mode}_$$corner \
+			CORNERS=$$corner HOLD_MODE=$$mode HOLD_ODB=$(RESULTS)/$(HOLD_BEFORE).odb HOLD_TRACE_ODB=$(RESULTS)/$(REPORT_STAGE).odb \
+			HOLD_PARASITICS=placement HOLD_SDC=$(abspath constraints/cbr_demap_$$mode.sdc) || status=1; \
+	done; done; test $$status -eq 0 && $(PYTHON) flow/hold_classes.py --reports $(REPORTS)
+
+# The workload power of REPORT_STAGE at the typical corner, with the activity file and figure of the whole sign-off
+# run, split by kind of cell. The SRAMs get their stated power on top of their Liberty views, as in sign-off.
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+
+# The typical views are named here, not in flow/config.mk, whose content the stage stamps follow.
+power-classes: $(REPORT_BUILT_BY)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/power_classes.tcl) RUN_LOG_NAME_STEM=power_classes CORNERS=typical \
+		'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+		POWER_ODB=$(RESULTS)/$(REPORT_STAGE).odb POWER_SPEF=$(RESULTS)/$(REPORT_STAGE).spef \
+		POWER_PARASITICS=$(REPORT_PARASITICS) POWER_SDC=$(abspath constraints/cbr_demap_func.sdc) \
+		POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_SIGNOFF=$(POWER_RUN)/report.json \
+		POWER_LIMITS=$(abspath signoff/cbr_demap.limits.toml)
+
 # POWER SOURCES
 
 .PHONY: bump-sources

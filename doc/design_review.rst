@@ -55,9 +55,21 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
      4-cycle core reset ends before the               zeroed only while both sides are   domain reset at minimum
      lane sees it.                                    in reset. Minimum lengths are 16   length in every core cycle
                                                       lane, 32 core and 16 ring cycles.  of a pointer transfer,
-                                                                                         pass at 6343e48), and the
-                                                                                         four-state simulation with
-                                                                                         every reset at its minimum
+                                                                                         pass at 6343e48; with
+                                                                                         every channel's status
+                                                                                         read cut, pass at
+                                                                                         f734515), ``bonded_b`` and
+                                                                                         ``resets_all`` with a lane
+                                                                                         and a core reset alone in
+                                                                                         bonded mode and with
+                                                                                         FC-1200 (``resets_all``
+                                                                                         failed at its lane reset
+                                                                                         on the RTL of 5f676e0 and
+                                                                                         passes at f734515, which
+                                                                                         restarts the FC-1200
+                                                                                         path), and the four-state
+                                                                                         simulation with every
+                                                                                         reset at its minimum
                                                                                          length from power-up (pass
                                                                                          at f2e79e5). Sign-off's
                                                                                          gate-level simulation runs
@@ -78,11 +90,11 @@ R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only           
                                                                                          (``make scan-check``,
                                                                                          pass)
 R7   A ring packet in the first cycle       serious   ``ring_rst_n`` is synchronous and  ``ring``, ``resets_alone``
-     after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      (pass)
-     synchronized reset loses the header              packet that starts in the first
-     and reads the rest as one, so a write            cycle after reset is executed,
-     can reach the wrong slice.                       and one whose first byte came
-                                                      during reset is forwarded but not
+     after ``ring_rst_n`` rises. A                    timed like the ring inputs. A      (pass), and ``reset_sweep``
+     synchronized reset loses the header              packet that starts in the first    with 36 ring resets alone,
+     and reads the rest as one, so a write            cycle after reset is executed,     a ring access in the first
+     can reach the wrong slice.                       and one whose first byte came      cycle after each (pass at
+                                                      during reset is forwarded but not  f734515)
                                                       executed.
 R8   A ring read of the 4-byte APS/PCC      minor     Three overhead banks rotate at     ``ring``, window reads
      field in bonded mode. Four byte reads            frame start, and a read of offset  across frame starts (pass)
