@@ -999,6 +999,11 @@ Known weaknesses:
   allows.
 * The ring resets of ``reset_sweep`` cut packets whose node upstream is in reset
   too. Packets that start during a ring reset are sent only in ``ring``.
+* The ECO stage mends setup and hold by threshold-voltage swaps only. Its repairs with
+  new cells (``ECO_ROUTE = 1``) make the router lay every net again, a whole detailed
+  route of about 38 GB, and on r13's database both attempts stopped with DRT-1231 at
+  one flop input in the third pass (run r15). A repair that needs new cells is made by
+  a new run of the flow.
 * No run has a loss of frame on an FC-1200 lane without a reset. It drops the
   channel out as the lane reset of ``resets_all`` does, and takes the same restart.
 * The runs take 29.5 s of simulation, but up to 41.6 s on a heavily loaded machine,

@@ -12,7 +12,9 @@ count.
 wrote on r12: one whole run on its final database, from the project's checkout. Its second
 whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean checkout, which
 rebuilt r12's database exactly and passed sign-off with that file compared. r14 synthesized the
-design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells.
+design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells. For r15
+the timing figures are the ECO's own before its repair, and DRC is the router's count when it
+stopped.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -31,4 +33,6 @@ r11    b0592ca   clock tree, stopped    n/a         n/a         n/a     n/a     
 r12    8b11e70   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r12_gate_leaves_beside.rst
 r13    813a1c9   sign-off PASS          +20.1       0.0         +8.3    0         0       98,944 / 39,849 core           r13_clean_make_signoff.rst
 r14    93d7de5   synthesis              n/a         n/a         n/a     n/a       n/a     100,254 synthesized cells      r14_width16_synthesis.rst
+r15    16ef822   ECO detailed route,    +20.1       0.0         +8.2    n/a       254     98,944 + 29 hold buffers       r15_eco_new_cells.rst
+                 stopped twice
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

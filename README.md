@@ -36,7 +36,7 @@ Figures that involve the SRAMs rest on their typical-only abstract views and are
 
 Closed: specification, interface and review notes (`doc/`), the reference model and generated test cases, the full RTL (frozen), the testbench with its coverage and mutant bars, a four-state power-up simulation in Icarus (`make four-state`), constraints for the func and shift modes and for the flow, the listed clock-domain crossings, feed points from the bump pads, the flow from RTL to GDS with an ECO stage that mends setup and hold by threshold-voltage swaps on the routed database (`make final`), the whole sign-off in both modes at SS, TT and FF (SIGNOFF PASS on r12, and on r13 from a clean `make signoff`), hand-off views (`make handoff`, all eight written from r12's final database), 13 scan chains stitched by location with a shift simulation through every chain (`make scan-check`), and the project reports for Gray pointers, SLVT share, utilization and the clock trees, each seen failing once on a bad input; all pass on r12's final database.
 
-Open: repairs that need new cells in the ECO stage (`ECO_ROUTE=1`) are off in the release flow, because the router does not keep the untouched nets and each such ECO costs a whole detailed route (see `runs/r15_eco_new_cells.rst`). Nothing stands in `signoff/pending`. The figures in the table are r12's and equal r13's.
+Open: repairs that need new cells in the ECO stage (`ECO_ROUTE=1`) are off in the release flow. Each such ECO makes the router lay every net again (a whole detailed route at about 38 GB), and on r13's database both attempts stopped with DRT-1231 in the third pass (run r15, `runs/r15_eco_new_cells.rst`). Nothing stands in `signoff/pending`. The figures in the table are r12's and equal r13's.
 
 ## Tools
 
