@@ -155,10 +155,21 @@ Not run
 -------
 
 No flow stage ran and no fix was tried, so every saving above is an estimate. The SS session in the flow
-constraints ran only with an earlier version of the script, whose skew column was wrong, and was not repeated,
-because the machine did not have the memory free to start it in time. Its endpoints and slacks equal the shift
-mode's at SS. The summary across views (``flow/hold_classes.py``, run by the target after the six sessions) therefore
-did not run, and the buffer counts above come from the FF session in func mode. The hold timing uses placement
+constraints first ran with an earlier version of the script, whose skew column was wrong, and was repeated later
+with the final one, after which the summary across views (``flow/hold_classes.py``) ran. Its counts agree with the
+tables above::
+
+    flow   both        6727
+    func   both        6722
+    shift  both        6727
+
+    hold buffers by the views whose endpoints they serve
+    needed in                   cts    grt
+    func and shift             7864     46
+    shift only                    3      0
+    no view                     245    711
+
+The 245 and 711 buffers serve endpoints that were over the margin in every view before the repair. The hold timing uses placement
 parasitics on a database from which buffers were removed, so it stands for what the repair after the tree saw, not
 for sign-off, and the buffers of the repair after global routing are classed by endpoints that were not timed with
 global-route parasitics. Tracing through logic over-counts the endpoints of 24 buffers that sit ahead of logic with a
