@@ -9,8 +9,8 @@ budgets) and S1 to S4 from a second read, all of whose cases held.
 
 The testbench runs named below pass at the commits given. The flow runs r01 (commit
 ed0abe0) and r02 (commit 49fd5c9) reached detailed placement, r06 (commit 5f676e0)
-was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was routed
-with the current clock tree, r09 (flow at commit 1666379) went through a whole
+was routed and taken through a whole sign-off run, r08 (commit 4f3c14e) was the first
+routed with the flow's own core clock tree, r09 (flow at commit 1666379) went through a whole
 sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one database,
 in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70)
 gave SIGNOFF PASS in a whole sign-off run, as did r13, a clean ``make signoff`` at commit
@@ -76,7 +76,9 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
                                                                                          every bench run on both
                                                                                          netlists from three random
                                                                                          starts and from all ones
-                                                                                         (pass on r12).
+                                                                                         (pass on r13 at b55daf1,
+                                                                                         not run on the RTL of
+                                                                                         f734515).
 R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    sign-off ``shift`` timing
      case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  at SS, TT and FF: on r06
      through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      setup clean and hold -25.0

@@ -12,8 +12,8 @@ columns are dropped here.
 
 The block is implemented flat, as the single level ``cbr_demap``, in the ASAP7 PDK
 with OpenROAD-flow-scripts. It runs its core at 1.125 GHz. The plan estimated
-52,000 placed instances, and the placed design holds 84,515 instances and 16 SRAM
-macros (run r02). We considered four hardened channel
+52,000 placed instances, and the design placed in run r02 held 84,515 instances and
+16 SRAM macros (98,944 instances on r13's final database). We considered four hardened channel
 partitions and rejected them, because bonded mode ties all four lanes together on
 the core clock (deskew, 128-bit reassembly and lockstep demap).
 
@@ -21,9 +21,10 @@ Formats, ports, registers, reset behaviour and the outcome of conflicts are give
 the companion note *cbr_demap ports and registers*. This note covers the structure,
 the floorplan, the clocks and the budgets. Measured figures name their run. Run r06
 (commit 5f676e0) was routed, taken to GDS and through a whole sign-off run, run r08
-(commit 4f3c14e) was routed with the current clock tree, and run r09 (flow at commit
-1666379) took the current flow through its ECO stage, GDS and a whole sign-off run, in
-which every timing item passed; ``runs/`` keeps their records. Figures of earlier sections that predate those runs are marked
+(commit 4f3c14e) was the first routed with the flow's own core clock tree, and run r09
+(flow at commit 1666379) took the flow through its ECO stage, GDS and a whole sign-off
+run, in which every timing item passed. Run r13 (commit 813a1c9), a clean ``make
+signoff``, is the signed-off database. ``runs/`` keeps their records. Figures of earlier sections that predate those runs are marked
 as estimates, and figures that involve the SRAMs rest on their typical-only views.
 Other figures are derived as shown or read from the kit's LEF and Liberty files.
 
@@ -617,7 +618,7 @@ the VDD column at x = 0 lands on no VDD strap.
 Power and IR estimate
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first estimate is 60 to 80 mW at the typical corner. The SRAMs take 38 mW at the
+The first estimate is 60 to 80 mW at the typical corner. It gives the SRAMs 38 mW at the
 stated macro powers (8 x 3 + 4 x 2 + 4 x 1.5 = 38 mW). The remaining 22 to 42 mW for
 logic and clock tree is an allowance, not the result of a run. It was made for
 52,000 instances, and the r02 design is 1.6 times that size, so the logic share can
@@ -628,8 +629,10 @@ mux logic. These are the hot spots, and the M5 pitch is halved over each bank.
 
 At 0.7 V the block draws 86 to 114 mA, about 5 to 7 mA per bump. The limit is 3% of each
 rail (21 mV at 0.7 V, 19 mV at 0.63 V). The bumps feed the block's M9 directly, and
-no drop of a parent grid is added to the block's. Neither power nor IR drop has been
-run. The first workload run on the placed netlist replaces this estimate.
+no drop of a parent grid is added to the block's. Sign-off on r13 measured 118.5 mW
+on the workload and a static IR drop of 2.71% on VDD and 2.27% on VSS. ``make
+power-classes`` on r13 puts 92.3 mW of the workload power in the SRAMs (their Liberty
+power plus the stated macro powers).
 
 Budgets
 -------
@@ -944,7 +947,7 @@ then started on an idle frame. The resets together therefore stay as they were.
 All eleven runs pass in the sign-off run on the content of commit f2e79e5
 (``signoff run --only lock,design,bench,coverage,mutants``), which gave the figures
 below. Commit cadfc5a had cut the simulation time of the runs from 34.1 s to
-18.3 s, and the checks added since then bring it to 26.5 s, inside the 40 s that
+18.3 s, and the checks added up to f2e79e5 brought it to 26.5 s, inside the 40 s that
 sign-off allows the runs together. In ``rate_loop`` of that run the step codes of
 the fast lanes moved 5.0 and 4.9 more than those of the slow lanes, against 4.67
 expected, and the run fails below 2.34.
@@ -1021,7 +1024,8 @@ Known weaknesses:
   netlists of r06, r10 and r12 (22 of 22 items, the eleven runs before
   ``reset_sweep``) and of r13 (24 of 24, all twelve runs), each run from three random
   starts and from all ones, and on the r08 clock tree netlist. It holds ``scan_en``
-  at 0.
+  at 0. It has not run on a netlist of the RTL change of f734515, since no flow run
+  has synthesized that RTL.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.
@@ -1063,10 +1067,12 @@ Verification). The FC-1200 path of a channel is now also cleared in the cycle th
 carries the first word of each run (``restart`` of ``fc_path``, from ``class_begin``
 of ``chan_demap``), so that GFP hunts again and the rescrambler history is zero after
 the channel drops out, as the start rules of the ports-and-registers note ask. No
-other RTL line changed, and the RTL is frozen again with that change.
+other RTL line changed, and the RTL is frozen again with that change. No flow run,
+gate-level simulation or whole sign-off run has been made on the changed RTL. r13
+was built from the RTL of 5f676e0.
 ``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
 254.88 um with the core 1.08 um inside (157.68 um x 252.72 um, four stripes of
-63.18 um), which is what the sizing rule above gives for the frozen netlist. Run r08
+63.18 um), which is what the sizing rule above gives for the netlist of 5f676e0. Run r08
 placed it at 53.1% utilization. ``floorplan.py`` now holds these figures and prints
 a note when a netlist would want another width. Coverage runs in CI.
 

@@ -115,7 +115,8 @@ Open points
 - Shift-mode hold was not timed after the tree. The flow repairs the SI pins only because their
   checks also count in func mode.
 - The core reset pin misses its 500 ps bound into the synchronizer by 15 ps after the tree.
-- The grouped chains have not been through global routing.
+- The grouped chains were not taken through global routing in this run (r06 and later runs
+  routed them).
 - The core tree needs fewer levels and the clock gates balanced with the flops before the
   insertion and skew caps can be met.
 

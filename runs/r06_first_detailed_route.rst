@@ -50,7 +50,7 @@ Fix for the next run
 
 ``flow/global_route_pre.tcl`` now sets the global router's layer adjustments to 0.55 on M2,
 0.45 on M3 and 0.15 on M4 to M7, in place of the platform's even 0.25, so that global routes
-climb to the empty layers. It has not been run yet.
+climb to the empty layers. It was first run in r08.
 
 Router passes
 -------------
@@ -129,7 +129,7 @@ a copy of this database). The flow constraints time the reset pins' shift-mode h
 
 ``flow/pdn.tcl`` now gives the register files M5 stripes of their own at the client bank
 pitch (2.7 um) with M5 to M6 vias, which raises the cuts over each to 33 from M4 and 9 to M6
-on a floorplan database. It has not been through a routed run or the IR check yet. The drop of
+on a floorplan database. It was first routed and checked for IR drop in r09. The drop of
 the west logic needs wider M8 and M9 straps or a bump grid origin agreed with chip integration,
 and neither is done.
 

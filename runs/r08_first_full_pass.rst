@@ -3,8 +3,8 @@ Run r08: first full pass to GDS
 
 This run built the design from a clean folder with eight threads at commit 4f3c14e: the r07
 core clock tree in the flow, the flow constraints with the reset pin changes, and the
-global-route layer adjustments of r06. It is the first run of the current flow to reach
-detailed routing. The router did not converge, and a second detailed route of the same
+global-route layer adjustments of r06. It is the first run with the flow's own core clock tree
+to reach detailed routing. The router did not converge, and a second detailed route of the same
 global-routed database, with the trunk rule changed, routed it to no violation.
 
 .. figure:: r08_layout.png

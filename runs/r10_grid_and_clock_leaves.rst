@@ -134,8 +134,8 @@ On the final database, all from the run's checkout except the column densities a
 * ``make scan-check SCAN_STAGE=6_final``: SCAN SHIFT PASS through all 13 chains.
 * ``make four-state``: FOUR-STATE PASS.
 
-Not run on this database: ``make handoff`` (its views were last written from r09's second
-final database).
+Not run on this database: ``make handoff`` (its views had last been written from r09's
+second final database).
 
 Grid trials on r09's database
 -----------------------------

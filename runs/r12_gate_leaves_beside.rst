@@ -58,7 +58,7 @@ slack               36 of 36 items, setup +20.1 ps, hold +8.3 ps, func and shift
 clocks              40 of 40 items, worst flop clock pin slew 44.0 ps at TT (limit 60)
 electrical          13 of 13 items, worst slew 0.222 ns at SS (limit 0.32), load 14.53 fF
 ir                  VDD 2.71% (19.0 mV), VSS 2.27% (15.9 mV), limit 3%
-power               118.5 mW on the workload (SRAMs at their stated power, an estimate)
+power               118.5 mW on the workload (the SRAMs' Liberty power plus their stated power, an estimate)
 routing, drc, lvs   5, 3 and 7 items, all passed
 gatesim             22 of 22 runs on the synthesized and the final netlist
 ==================  ==========================================================================
@@ -105,4 +105,4 @@ wires, which is every net of the design, and started its first pass over the who
 trial was stopped there (9 GB), because a whole first pass needs about 35 GB and the machine
 was routing r13 at the same time. The result is the same as on r08: on this database the
 router does not keep the wires of untouched nets, so an ECO with new cells costs a whole
-detailed route. The ``eco_stage`` row stays open.
+detailed route. The ``eco_stage`` row stayed open until commit 16ef822 removed it (see r15).

@@ -71,8 +71,8 @@ sign-off:
 
 ``make signoff`` exited with 0 at 17:50, 3 h 43 min after it started.
 
-Sign-off at the current testbench
----------------------------------
+Sign-off at the testbench of b55daf1
+------------------------------------
 
 The testbench gained its twelfth run, ``reset_sweep``, after 813a1c9, and nothing else that
 the flow reads changed. The whole sign-off therefore ran once more on r13's final database,
@@ -90,4 +90,5 @@ Every layout and timing figure equals the run above, and the record check passed
 Not run
 -------
 
-``make handoff`` was not run on r13's database. It ran on r12's, which has the same netlist.
+``make handoff`` was not run in this run. It ran on r12's database, which has the same
+netlist, and later on a copy of r13's (see the specification, Hand-off views).

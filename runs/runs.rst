@@ -14,7 +14,7 @@ whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean c
 rebuilt r12's database exactly and passed sign-off with that file compared. r14 synthesized the
 design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells. For r15
 the timing figures are the ECO's own before its repair, and DRC is the router's count when it
-stopped.
+stopped. Every run was made before the RTL change of f734515.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
