@@ -27,23 +27,23 @@ repair). Shift mode gave exactly the endpoints of the flow constraints at both c
 class (capture clock)       endpoints under   hold buffers  slack before    skew median /
                             15 ps (under 0)   CTS / GRT     worst / median  worst (ps)
 ==========================  ================  ============  ==============  ==============
-scan chain, core            3,882 (153)       3,992 / 507   -17.3 / +13.1   +1.1 / +16.2
-register to register, core  1,633 (73)        1,462 / 235   -8.8 / +10.6    -0.4 / +13.6
+scan chain, core            3,882 (153)       3,992 / 510   -17.3 / +13.1   +1.1 / +16.2
+register to register, core  1,633 (73)        1,462 / 232   -8.8 / +10.6    -0.4 / +13.6
 register to SRAM, core      613 (405)         1,305 / 4     -20.6 / -4.3    +5.7 / +17.6
 register to SRAM, lanes     202 (177)         699 / 0       -20.2 / -13.2   -14.6 / -10.7
-port to register, lanes     129 (128)         382 / 0       -16.7 / -13.7   +12.2 / +14.8
+port to register, lanes     129 (128)         384 / 0       -16.7 / -13.7   +12.2 / +14.8
 scan chain, lanes           207 (1)           178 / 8       -0.2 / +13.2    -18.8 / -12.6
 scan chain, ring            39 (0)            40 / 2        +5.5 / +12.4    -14.6 / -10.1
-port to register, core      8 (8)             27 / 0        -34.2 / -27.3   +33.3 / +40.4
+port to register, core      8 (8)             28 / 0        -34.2 / -27.3   +33.3 / +40.4
 port to register, ring      9 (8)             22 / 1        -21.8 / -14.7   +25.0 / +26.9
-other                       0                 5 / 0
+register to register, lane  0                 2 / 0
 all                         6,722 (953)       8,112 / 757
 ==========================  ================  ============  ==============  ==============
 
-Slacks and skews are at FF in func mode, before any hold repair. Buffers count every hold buffer of the final
-database once, by the worst endpoint it serves in that view (the 757 of the later repair mostly serve endpoints that
-were over the margin here and fell under it with the global routes). The other five serve two lane registers and
-three endpoints that func mode does not time. No path from an SRAM output or to an output port came under the
+Endpoints, slacks and skews are at FF in func mode, before any hold repair. Buffers come from the summary across the
+six views (``flow/hold_classes.py``, printed under What was run): every hold buffer of the final database counts once,
+by the worst endpoint it serves in any view. The 757 of the later repair mostly serve endpoints that were over the
+margin here and fell under it with the global routes. No path from an SRAM output or to an output port came under the
 margin in any view. At SS only ports fail (140 of 145 endpoints, worst -32.1 ps at a core scan input), and the core
 chains have 116 links under the margin with a median skew of -6.8 ps. ``hold_classes_func_fast.txt``::
 
