@@ -5,7 +5,7 @@ The ECO stage of the release flow mends setup and hold by threshold-voltage swap
 which keep every wire. Its repairs with new cells (hold buffers, slew and load repair,
 port buffers) run only with ``ECO_ROUTE = 1``, and before this run that path had never
 reached its end. r15 runs it on a copy of r13's routed database (``5_3_fillcell``), with
-the hold margin raised from 5 to 12 ps so that the repair has something to do:
+the hold margin raised from 5 to 12 ps so that the repair has something to do::
 
     make final NUM_CORES=12 ECO_ROUTE=1 ECO_HOLD_MARGIN=12
 
