@@ -46,7 +46,7 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` calls the same steps one by one.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own.
 
 ## Building
 
@@ -54,9 +54,11 @@ This runs the model self-test and case check, `signoff run signoff/cbr_demap.tom
 |---|---|
 | `make synth`, `floorplan`, `global-place`, `place` | flow stages, each rerun when its inputs' content changes |
 | `make cts`, `route`, `eco`, `final` | later stages, to GDS; `eco` mends the last setup and hold misses on the routed database by threshold-voltage swaps, timed with extracted parasitics |
-| `make signoff` | everything to GDS, then the whole sign-off run and the project reports |
+| `make signoff` | everything to GDS, then the whole sign-off run with the release bars (`--release`) and the project reports |
 | `make gray-report`, `slvt-share`, `utilization`, `clock-report`, `scan-check`, `four-state` | the project's own reports |
-| `make handoff` | hand-off views of the final database: GDS, LEF abstract, netlist, SPEF, a timing model per corner and the mode constraints |
+| `make handoff` | hand-off set of the final database: GDS, LEF abstract, netlist, SPEF, a timing model per corner, the mode constraints, the Gray pointer report per corner and the clock table per mode and corner |
+| `make model-compare` | the timing models in a one-instance wrapper against the flat block, per corner |
+| `make hold-classes`, `power-classes` | hold endpoints and buffers by class, and the workload power by class |
 | `make picture` | layout picture of the placed design (`PICTURE_STAGE=6_final` for the final one) |
 | `python3 -m model.make_cases` | regenerates `tests/cases/` |
 
