@@ -15,7 +15,9 @@ sign-off run, and r10 (commit 6959fe8) went through a whole sign-off run on one 
 in which only the clock slew at TT on one leaf stayed open, and r12 (commit 8b11e70)
 gave SIGNOFF PASS in a whole sign-off run, as did r13, a clean ``make signoff`` at commit
 813a1c9 that rebuilt r12's netlist exactly. r14 (commit 93d7de5) synthesized the design at
-``CHANNEL_WIDTH`` = 16 and stopped there.
+``CHANNEL_WIDTH`` = 16 and stopped there. r16, a clean ``make signoff`` at commit f734515
+with the RTL change, passed every check but the clock slew of one ring flop and the
+recorded wire length.
 
 ===  =====================================  ========  =================================  ==========================
 ID   Failing case                           Severity  Fix, or reason for none            Test or run
@@ -77,8 +79,7 @@ R5   Lane reset alone with both pointers    serious   Pointers do not jump. A re
                                                                                          netlists from three random
                                                                                          starts and from all ones
                                                                                          (pass on r13 at b55daf1,
-                                                                                         not run on the RTL of
-                                                                                         f734515).
+                                                                                         and on r16 at f734515).
 R6   Shift mode with ``scan_en`` = 1 by     serious   Shift sets only                    sign-off ``shift`` timing
      case analysis. OpenSTA passes no edge            ``scan_mode`` = 1. ``scan_en`` is  at SS, TT and FF: on r06
      through an ICG with SE at 1, so 4,400            a timed input, with 2.0 ns in      setup clean and hold -25.0

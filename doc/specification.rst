@@ -1024,8 +1024,7 @@ Known weaknesses:
   netlists of r06, r10 and r12 (22 of 22 items, the eleven runs before
   ``reset_sweep``) and of r13 (24 of 24, all twelve runs), each run from three random
   starts and from all ones, and on the r08 clock tree netlist. It holds ``scan_en``
-  at 0. It has not run on a netlist of the RTL change of f734515, since no flow run
-  has synthesized that RTL.
+  at 0. On r16, built from the RTL change of f734515, it passed 24 of 24.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.
@@ -1067,9 +1066,10 @@ Verification). The FC-1200 path of a channel is now also cleared in the cycle th
 carries the first word of each run (``restart`` of ``fc_path``, from ``class_begin``
 of ``chan_demap``), so that GFP hunts again and the rescrambler history is zero after
 the channel drops out, as the start rules of the ports-and-registers note ask. No
-other RTL line changed, and the RTL is frozen again with that change. No flow run,
-gate-level simulation or whole sign-off run has been made on the changed RTL. r13
-was built from the RTL of 5f676e0.
+other RTL line changed, and the RTL is frozen again with that change. r13 was built
+from the RTL of 5f676e0, and r16 from the changed RTL, with 43 more synthesized cells
+(81,302).
+
 ``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
 254.88 um with the core 1.08 um inside (157.68 um x 252.72 um, four stripes of
 63.18 um), which is what the sizing rule above gives for the netlist of 5f676e0. Run r08

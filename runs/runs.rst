@@ -9,12 +9,13 @@ count), and for r08 they are from global route, with the count of its second det
 For r09, r10 and r12 they are sign-off's (every timing item passed), with the router's DRC
 count.
 ``runs/signoff.csv`` holds the figures that ``signoff run signoff/cbr_demap.toml --record``
-wrote on r12: one whole run on its final database, from the project's checkout. Its second
-whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean checkout, which
+wrote on r16, one whole run on its final database, after the RTL change moved them. Before
+that it held r12's, whose second whole run gave SIGNOFF PASS. r13 is ``make signoff NUM_CORES=12`` from a clean checkout, which
 rebuilt r12's database exactly and passed sign-off with that file compared. r14 synthesized the
 design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells. For r15
 the timing figures are the ECO's own before its repair, and DRC is the router's count when it
-stopped. Every run was made before the RTL change of f734515.
+stopped. Every run before r16 was made before the RTL change of f734515. r16's figures are
+sign-off's, which failed only on the clock slew of one ring flop.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -35,4 +36,5 @@ r13    813a1c9   sign-off PASS          +20.1       0.0         +8.3    0       
 r14    93d7de5   synthesis              n/a         n/a         n/a     n/a       n/a     100,254 synthesized cells      r14_width16_synthesis.rst
 r15    16ef822   ECO detailed route,    +20.1       0.0         +8.2    n/a       254     98,944 + 29 hold buffers       r15_eco_new_cells.rst
                  stopped twice
+r16    f734515   whole sign-off, FAIL   +17.2       0.0         +8.5    0         0       101,911 / 39,849 core          r16_release_candidate.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
