@@ -32,7 +32,7 @@ Figures are r16's (commit f734515) unless the row names another run.
 | testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 34.4 s of simulation in the sign-off run |
 | coverage | 90% of lines and branches | 99.35% of lines, 99.46% of branches |
 | mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 |
-| CI | about 20 minutes | see Test command |
+| CI | about 20 minutes | 20.1 min: `.ci/run` in a clean clone of d817afa with an empty HOME, 6 steps passed in 1,204 s |
 
 Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.8 times the size estimate, because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown.
 
@@ -54,7 +54,7 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own. In a clean clone of d817afa with an empty HOME it passed in 1,204 s: the function group took 524 s (model check 5 s, bench with coverage and mutants 458 s, four-state 61 s) and the flow group 1,204 s (synthesis to global placement 930 s, then its checks 121 s beside `signoff run --early` 274 s). The flow group sets the time.
 
 ## Building
 
