@@ -577,6 +577,9 @@ Each of the 20 SRAM clock pins (16 on ``core_clk``, 4 on the lane clocks) is tak
 the clock before the tree is built and given a buffer of its own beside the pin, at the
 depth of the flops, so the tree builder cannot put the macros on a tree of their own.
 Each lane clock enters at its stripe's west edge and clocks only the lane column.
+After the tree builder has built the lane and ring trees, any register that it left on
+a net which also feeds tree buffers is moved to the nearest leaf net below that net
+(run r17), since one such ring flop on r16 read 78.3 ps of clock slew at TT.
 
 The built trees in func mode (r13, extracted, ``make clock-report``; shift mode gives
 the same figures):

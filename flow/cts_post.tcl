@@ -12,6 +12,59 @@ proc driver_of {net} {
   return ""
 }
 
+# REGISTERS ON BRANCH NETS
+
+# The tree builder can leave a register on a net that also feeds tree buffers, far from the net's driver: on r16 one
+# ring flop sat 70 um from it and read 78.3 ps of clock slew at TT. Each such register moves to the leaf net below that
+# branch whose buffer is nearest.
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || ![drives_buffer $net]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set branches [list $net]
+  while {[llength $branches]} {
+    set branches [lassign $branches branch]
+    foreach iterm [$branch getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+      set below [[$buffer findITerm Y] getNet]
+      if {$below eq "NULL"} continue
+      if {[drives_buffer $below]} {
+        lappend branches $below
+        continue
+      }
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $below
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 928 "[$inst getName] sits on the branch net [$net getName], which has no leaf net below it."
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr moved
+}
+utl::info FLW 929 "Moved $moved registers from branch nets of the clock trees to leaf nets."
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue

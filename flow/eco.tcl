@@ -89,8 +89,8 @@ if {$::env(ECO_ROUTE) && ($hold_miss || $electrical || [llength $bare])} {
     dict set touched $name [$block findNet $name]
   }
 
-  # The nets of the cells beside a new or moved cell are routed again too. With only the changed nets unrouted, the
-  # router stopped on r13's database (DRT-1231) at a flop input beside new hold buffers, on a net that it had kept.
+  # The nets of the cells beside a new or moved cell are routed again too. On r13's database the router stopped
+  # (DRT-1231) at one flop input in its third pass both without them and with them, so they do not cure that stop.
   set halo_x [expr {2 * [$block getDbUnitsPerMicron]}]
   set halo_y [[[lindex [$block getRows] 0] getSite] getHeight]
   set boxes {}

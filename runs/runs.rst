@@ -37,4 +37,5 @@ r14    93d7de5   synthesis              n/a         n/a         n/a     n/a     
 r15    16ef822   ECO detailed route,    +20.1       0.0         +8.2    n/a       254     98,944 + 29 hold buffers       r15_eco_new_cells.rst
                  stopped twice
 r16    f734515   whole sign-off, FAIL   +17.2       0.0         +8.5    0         0       101,911 / 39,849 core          r16_release_candidate.rst
+r17    (trial)   clock tree only        n/a         n/a         n/a     n/a       n/a     r16's placement                r17_branch_sinks_trial.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

@@ -42,7 +42,7 @@ Closed: specification, interface and review notes and integration notes (`doc/`)
 
 Open:
 
-* The clock slew of one ring flop on r16 (above). The fix moves any register that the tree builder left on a branch net onto the nearest leaf buffer, after the tree is built, and needs a run from the clock tree stage.
+* The clock slew of one ring flop on r16 (above). `flow/cts_post.tcl` now moves any register that the tree builder left on a branch net onto the nearest leaf net. Run r17 tried it on r16's placement up to the clock tree (the flop moved to a leaf 11 um away, ring skew 44.3 to 22.5 ps with placement parasitics); a run from the clock tree stage through sign-off, about three hours, is still to be made.
 * Repairs that need new cells in the ECO stage (`ECO_ROUTE=1`) are off in the release flow. Each such ECO makes the router lay every net again (a whole detailed route at about 38 GB), and on r13's database both attempts stopped with DRT-1231 in the third pass (run r15, `runs/r15_eco_new_cells.rst`).
 * The timing models carry no derate, and their single clock-to-output arc is optimistic for hold at the receiver (`doc/integration.rst`).
 
