@@ -530,8 +530,9 @@ Known limitations
   (``u_ring_node.data[2]$_DFF_P_``) straight to the branch net
   ``clknet_2_3_0_ring_clk`` instead of to a leaf buffer, and its clock pin sees
   78.3 ps of slew at TT in both modes against sign-off's 60 ps. Every other register
-  clock pin meets the limit. The fix moves such a sink onto the nearest leaf buffer
-  after the tree is built, and it needs a new run from the clock tree stage. Run r13,
+  clock pin meets the limit. The flow now moves such a sink onto the nearest leaf net
+  after the tree is built (tried on the clock tree stage alone in run r17), and the
+  views must be written again from a new run from the clock tree stage. Run r13,
   built from the RTL of commit 5f676e0, is the last database that passed.
 * The RTL has changed once since the freeze: the FC-1200 path of a channel now
   restarts at the first word of each run, so that GFP hunts again after the channel
