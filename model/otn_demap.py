@@ -97,9 +97,9 @@ def aligned_bytes(lane_bits, start, count):
 
 def payload_columns(kind):
     if kind == "otu2":
-        stuff = set(range(1921, 1937))
+        stuff = set(range(1905, 1921))
     else:
-        stuff = set(range(1281, 1297)) | set(range(2561, 2577))
+        stuff = set(range(1265, 1281)) | set(range(2545, 2561))
     return [column for column in range(17, 3825) if column not in stuff]
 
 

@@ -8,8 +8,8 @@ FRAME_BITS = FRAME_BYTES * 8
 FAS = np.array([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28], dtype=np.uint8)
 
 FIXED_STUFF_COLUMNS = {
-    "otu2": [(1921, 1936)],
-    "otu3": [(1281, 1296), (2561, 2576)],
+    "otu2": [(1905, 1920)],
+    "otu3": [(1265, 1280), (2545, 2560)],
 }
 
 JC_BYTES = [15, ROW_BYTES + 15, 2 * ROW_BYTES + 15]
