@@ -220,8 +220,10 @@ Reset            Minimum length      A reset of this domain alone
                                      each enabled channel starts again with its held
                                      configuration.
 ``ring_rst_n``   16 ``ring_clk``     The ring node and register file reset. ``LANE_EN`` and
-                 cycles (80 ns)      ``CHAN_EN`` return to 0, so every lane and channel
-                                     stops and must be configured again. ``ring_out_frame``
+                 cycles (80 ns)      ``CHAN_EN`` return to 0, so every channel stops and
+                                     the lanes, which keep framing, stop
+                                     delivering words. All must be
+                                     configured again. ``ring_out_frame``
                                      is 0 during the reset, which cuts the ring for every
                                      slice downstream.
 ===============  ==================  =======================================================

@@ -118,8 +118,8 @@ Justification
 
 The three JC copies are voted two of three, bit by bit, on their two LSBs. The
 decision taken from rows 1 to 3 of frame f applies to row 4 of frame f, as in the
-AMP mapping of ITU-T G.709, clause 17.2. A frame whose three copies are not all
-equal counts once in JC_DISAGREE_COUNT.
+AMP mapping of ITU-T G.709, clause 17.2. A frame whose three copies differ in their
+two LSBs counts once in JC_DISAGREE_COUNT. Bits 7:2 are ignored.
 
 ====  =====  =====  ================================================================================
 Vote  NJO    PJO    Counted in
@@ -241,7 +241,9 @@ Code 0 is sent as type 1E, the error block. A 66-bit block is ``{sync[1:0], byte
 ..., byte 7}``, sent from bit 65 down. The 64 bits after the sync header are
 rescrambled with the self-synchronous x^58 + x^39 + 1 scrambler of IEEE 802.3,
 clause 49, in sending order, so t[i] = d[i] ^ t[i-39] ^ t[i-58]. Its history is zero
-at core reset, whenever the channel is enabled, and at each start (see Start rules).
+at core reset, whenever the channel is enabled, and at each start after a word with
+``in_frame`` = 0 or a reset. After GFP alone has left SYNC it continues from the last
+block sent.
 The 66-bit blocks are concatenated MSB first into the 32-bit client words.
 
 Client output
@@ -262,8 +264,9 @@ STM-64   The first payload byte (row 1, column 17) of the first frame whose FAS 
          ``in_frame`` = 1 after the channel was enabled or last dropped out.
 FC-1200  The first 66-bit block of the first superblock of the first client frame delivered under
          the delineation rules, in a frame taken as for STM-64. Idle frames deliver nothing.
-STM-256  The first payload byte (row 1, block 1) of the OTU3 frame with frame number 0 at which
-         lockstep reading starts. Channel N starts with bytes 4N to 4N+3 of that block.
+STM-256  The first payload byte (row 1, block 1) of the first OTU3 frame read in lockstep after the
+         channels were enabled. Lockstep reading starts at frame number 0. Channel N starts with
+         bytes 4N to 4N+3 of that block.
 =======  ===========================================================================================
 
 Deskew starts once all four lanes are in frame with distinct logical numbers and
@@ -276,17 +279,18 @@ Valid and data
 
 The client buffer holds 1,024 words of 32 bits. Reading starts when the fill first
 reaches 512 words. From then on each pacing tick pops one word, which appears on
-``chanN_data`` with ``chanN_valid`` = 1 three cycles after its tick. A tick that
+``chanN_data`` with ``chanN_valid`` = 1 as the pacer below gives. A tick that
 finds the buffer empty gives no valid and sets the underflow flag. A 64-bit write
 that finds more than 1,022 words in the buffer is dropped and sets the overflow
 flag. Both flags are judged on the fill at the start of the cycle. ``chanN_data`` is
 0 after reset and while the channel is disabled, and keeps its last word between
 valids.
 
-The pacer is a 24-bit phase accumulator P. In each core cycle
-P = P + NOMINAL + 8 x code, where code is the value on ``chanN_pi_step`` in that
-cycle (signed, sign extended), and a carry out of bit 23 is a tick. Valid pacing and
-the PHY therefore use the same code in the same cycle. NOMINAL is round(client
+The pacer is a 24-bit phase accumulator P. In each core cycle t,
+P = P + NOMINAL + 8 x code, where code is the value on ``chanN_pi_step`` in cycle t
+(signed, sign extended). A carry out of bit 23 pops one word, which appears on
+``chanN_data`` with ``chanN_valid`` = 1 in cycle t + 4. Valid pacing and the PHY
+therefore use the same code in the same cycle. NOMINAL is round(client
 rate / 32 / 1.125 GHz x 2^24).
 
 =============================  =========  ======  ==================================================
@@ -398,7 +402,8 @@ Register map
 ------------
 
 Registers are 8 bits wide, and addresses and values are hexadecimal. Any address not
-listed is refused (03). Counters are 8 bits, wrap at 255, and are cleared only by
+listed is refused (03). Bits that a register does not list read 0, and writes to them
+are ignored. Counters are 8 bits, wrap at 255, and are cleared only by
 the reset of their domain. The sticky flags are cleared by core reset and while the
 channel is disabled.
 
@@ -407,7 +412,9 @@ Address  Register  Access  Reset  Bits
 =======  ========  ======  =====  ==================================================================
 000      ID        RO      C7
 001      CTRL      RW      00     0 BONDED
-002      LANE_EN   RW      00     3:0, one per lane
+002      LANE_EN   RW      00     3:0, one per lane. A lane frames and counts whatever its bit,
+                                  and writes words into its elastic buffer only while the bit
+                                  is 1.
 003      CHAN_EN   RW      00     3:0, one per channel
 =======  ========  ======  =====  ==================================================================
 
@@ -418,8 +425,8 @@ read through the handshake.
 Offset  Register           Access  Reset  Bits
 ======  =================  ======  =====  ==========================================================
 +0      LANE_STATUS        RO      02     0 in frame, 1 OOF (not in frame), 2 LOF, 5:4 logical lane
-                                          m, taken from the MFAS in either mode and used only
-                                          when bonded
+                                          m, taken from the MFAS of each in-frame frame in
+                                          either mode, and used only when bonded
 +1      OOF_COUNT          RO      00     OOF events
 +2      FAS_ERR_COUNT      RO      00     errored FAS in frame
 +3      EB_OVERFLOW_COUNT  RO      00     lane words dropped at a full elastic buffer
@@ -461,8 +468,10 @@ their NJO, PJO and disagreement counters agree.
 The overhead window of channel N sits at 200 + 40 x N, 64 bytes in the core domain,
 read through the handshake. Offset 16(r-1) + (c-1) holds row r, column c (columns 1
 to 16). A read of offset 0 takes a snapshot of the last complete frame in one core
-cycle and returns its byte 0, and offsets 1 to 63 read that snapshot. The window
-reads 0 until a frame has been completed. In bonded mode channel N captures only
+cycle and returns its byte 0, and offsets 1 to 63 read that snapshot. The bank
+captures the frames of the channel's runs, from each start frame on, and keeps the
+last complete one through a drop-out or a disable. After a core reset the window
+reads 0 until such a frame is complete. In bonded mode channel N captures only
 columns 4N+1 to 4N+4 of each row, and the other offsets read 0.
 
 Resets
@@ -529,18 +538,18 @@ A reset of one domain alone leaves the others running. After a lane reset the la
 hunts again, and its channel waits for a new frame start (in bonded mode the deskew
 realigns). After a core reset the lanes keep their frame, and each enabled channel
 starts again under the start rules with its held configuration. A ring reset stops
-all lanes and channels, because the enables return to 0, and the configuration must
-be written again.
+every channel and every lane's delivery of words, because the enables return to 0,
+and the configuration must be written again. The lanes keep framing.
 
 =====================================  ===================================  ========================
 Port                                   While its logic is in reset          First cycle after
 =====================================  ===================================  ========================
 ``laneN_data``                         sampled, but no word enters the      The framer takes the
                                        framer or the buffer                 word that the input
-                                                                            register captures two
+                                                                            register captures three
                                                                             ``laneN_clk`` edges
                                                                             after the pin rises
-                                                                            (three when the rise is
+                                                                            (four when the rise is
                                                                             close to an edge), in
                                                                             HUNT.
 ``chanN_valid``, ``chanN_data``        0                                    0, and valid stays 0
