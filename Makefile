@@ -159,7 +159,7 @@ model-check:
 bench:
 	signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
-.PHONY: coverage four-state
+.PHONY: coverage four-state bench-extra
 
 SEQ_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -174,6 +174,23 @@ four-state:
 	iverilog -g2012 -o $(FOUR_STATE)/sim.vvp -s four_state_tb tb/four_state_tb.sv $(RTL) $(wildcard tests/models/*.v) $(SEQ_CELLS)
 	vvp -n $(FOUR_STATE)/sim.vvp > $(FOUR_STATE)/sim.log 2>&1; status=$$?; cat $(FOUR_STATE)/sim.log; \
 		test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE)/sim.log
+
+# Checks that sign-off cannot hold: a force inside the design, and runs longer than its time budget.
+BENCH_EXTRA := $(abspath $(BUILD))/bench_extra
+BENCH_FILES := tb/bonded_enable_tb.sv tb/cbr_demap_tb.sv tb/channel_checker.sv tb/lane_source.sv tb/ring_master.sv
+BENCH_EXTRA_RUNS := "+test=bonded_c" "+test=framing +lof_noise=1" "+test=framing +lof_noise=2"
+
+bench-extra:
+	mkdir -p $(BENCH_EXTRA)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --Mdir $(BENCH_EXTRA)/obj --top-module bonded_enable_tb -o bench \
+		$(wildcard tests/models/*.v) $(SEQ_CELLS) $(RTL) $(BENCH_FILES) > $(BENCH_EXTRA)/build.log 2>&1
+	status=0; for run in $(BENCH_EXTRA_RUNS); do \
+		$(BENCH_EXTRA)/obj/bench $$run +period_ns=0.88888 > $(BENCH_EXTRA)/run.log 2>&1; \
+		line=$$(grep "BENCH" $(BENCH_EXTRA)/run.log | tail -1); echo "$$run: $$line"; \
+		case "$$line" in "BENCH PASS") ;; *) status=1 ;; esac; \
+		cp $(BENCH_EXTRA)/run.log "$(BENCH_EXTRA)/$$(echo $$run | tr ' +=' '_  ' | tr -d ' ').log"; \
+	done; exit $$status
 
 early: global-place
 	signoff run signoff/cbr_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early

@@ -74,7 +74,7 @@ NJO          row 4, 16        byte 3 of word 3 (frame   data when the vote is 01
 PJO          row 4, 17        byte 0 of word 4 (frame   stuff when the vote is 11
                               word 3064)
 payload      17 to 3824       4 to 955                  client bytes
-fixed stuff  1921 to 1936     480 to 483                dropped (OPU columns 1905 to 1920)
+fixed stuff  1905 to 1920     476 to 479                dropped                                     
 FEC          3825 to 4080     956 to 1019               dropped
 ===========  ===============  ========================  ============================================
 
@@ -100,7 +100,7 @@ IN_FRAME  Each FAS word is checked. Five consecutive errored FAS return to HUNT 
 
 LOF is set when the lane has spent 246 frame periods (1,003,680 lane words, about
 2.9 ms) in a row outside IN_FRAME, as in ITU-T G.798, and is cleared on entering
-IN_FRAME. OOF_COUNT counts IN_FRAME to HUNT transitions, and FAS_ERR_COUNT counts
+IN_FRAME. The words are counted whatever HUNT and PRESYNC do meanwhile. OOF_COUNT counts IN_FRAME to HUNT transitions, and FAS_ERR_COUNT counts
 errored FAS seen in IN_FRAME.
 
 Scrambler
@@ -161,7 +161,7 @@ JC           byte 15 of block 0 in rows 1 to 3
 NJO          byte 15 of block 0 in row 4
 PJO          byte 0 of block 1 in row 4
 payload      blocks 1 to 238 of each row
-fixed stuff  blocks 80 and 160 of each row (OPU3 columns 1265 to 1280 and 2545 to 2560)
+fixed stuff  blocks 79 and 159 of each row (columns 1265 to 1280 and 2545 to 2560)     
 FEC          blocks 239 to 254 of each row
 ===========  =======================================================================================
 
@@ -277,14 +277,20 @@ causes a realignment, counted in REALIGN_COUNT.
 Valid and data
 ~~~~~~~~~~~~~~
 
-The client buffer holds 1,024 words of 32 bits. Reading starts when the fill first
-reaches 512 words. From then on each pacing tick pops one word, which appears on
+The client buffer holds 1,024 words of 32 bits. It is empty at each start, and
+reading starts when the fill reaches 512 words. From then on each pacing tick pops one word, which appears on
 ``chanN_data`` with ``chanN_valid`` = 1 as the pacer below gives. A tick that
 finds the buffer empty gives no valid and sets the underflow flag. A 64-bit write
 that finds more than 1,022 words in the buffer is dropped and sets the overflow
 flag. Both flags are judged on the fill at the start of the cycle. ``chanN_data`` is
 0 after reset and while the channel is disabled, and keeps its last word between
 valids.
+
+Reading ends at each drop-out (the disturbances listed under Start rules, a lane
+reset from the cycle in which the core sees it). The buffer is emptied, CHAN_STATUS
+bit 5 falls, and the pacer, I, R and the step code return to 0. ``chanN_data`` keeps
+its last word, and no underflow is counted until reading starts again. The sticky
+flags keep their value.
 
 The pacer is a 24-bit phase accumulator P. In each core cycle t,
 P = P + NOMINAL + 8 x code, where code is the value on ``chanN_pi_step`` in cycle t
@@ -306,7 +312,8 @@ Step code
 ``chanN_pi_step`` is a signed (two's complement) frequency offset. One step is
 8/2^24 of the core clock rate in words, 536.4 words/s or 17.17 kb/s, and the code
 runs from -128 to 127. It applies from the cycle in which it changes. It is 0 until
-reading starts and changes at most once every 256 cycles.
+reading starts, changes at most once every 256 cycles while reading runs, and
+returns to 0 when reading ends.
 
 The loop samples the fill F (0 to 1,024 words) every 256 core cycles, the first
 sample 256 cycles after reading starts. KP and KI come from LOOP_GAIN (0 means a
@@ -396,7 +403,9 @@ their synchronized enable is 0 and hold the copy while it is 1. A running unit
 therefore does not see its configuration change.
 
 In bonded mode software sets all four LANE_EN and CHAN_EN bits, the NOMINAL and
-LOOP_GAIN of channel 0 apply, and CHAN_CFG is ignored.
+LOOP_GAIN of channel 0 apply, and CHAN_CFG is ignored. The four channels take CHAN_EN
+bit 0 through one synchronizer, so they are enabled in the same core cycle, and bits
+1 to 3 have no effect.
 
 Register map
 ------------

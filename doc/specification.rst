@@ -411,9 +411,11 @@ keeps to one cycle are listed below.
 Client buffer
 ~~~~~~~~~~~~~
 
-A channel's two banks hold 512 words of 64 bits, or 1,024 words of 32 bits. Reading
-starts at half fill, 512 words or 16,384 bits, which leaves the same margin against
-underflow and overflow.
+A channel's two banks hold 512 words of 64 bits, or 1,024 words of 32 bits. Each run
+of the channel fills an empty buffer, and reading starts at half fill, 512 words or
+16,384 bits, which leaves the same margin against underflow and overflow. When the
+run ends, the buffer, the pacer and the rate loop are cleared and wait for the next
+run. The output word and the sticky flags are cleared only by reset and disable.
 
 ====================  ================  ===================  =======================================
 Client                Rate per channel  Half buffer (start)  Full buffer
@@ -1047,8 +1049,11 @@ The clock script (``make clock-report``) runs one OpenROAD session for each mode
 corner. It reads every register and SRAM clock pin, traces each back through the
 tree to its port, and gives the insertion delay and skew of each clock, split into
 free, gated and SRAM sinks, the slew at every pin of the tree and the slack of each
-clock. It fails where the insertion delay of ``core_clk`` or a lane clock is over
-350 ps or its skew over 80 ps. The constraints set no clock-path slew limit, so the
+clock. Each pin is read at its early and late arrival with the constraints' derates
+and driving cells. The insertion delay is the latest late arrival, and the skew runs
+from the earliest early arrival to it, so it holds the whole OCV spread with no credit
+for the shared part of the tree. The script fails where the insertion delay of
+``core_clk`` or a lane clock is over 350 ps or its skew over 80 ps. The constraints set no clock-path slew limit, so the
 worst tree slew is reported and not judged. On the routed r06 database, whose tree
 is the stock one, it failed as it should (``core_clk`` 330.1 to 409.0 ps at SS), and
 the worst tree slew was 99.5 ps at the root buffer.

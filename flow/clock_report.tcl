@@ -39,11 +39,11 @@ report_checks -path_delay max > /dev/null
 
 # SINKS
 
-# Each clock pin's latency is taken midway between its early and late arrival, so the derates cancel.
-proc latency {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  return [expr {($early + $late) / 2}]
+# Each clock pin is read at its early and its late arrival, with the constraints' derates and driving cell. The
+# insertion delay is the latest late arrival, and the skew runs from the earliest early arrival to it, so the skew
+# carries the whole OCV spread with no credit for the common part of the tree.
+proc arrivals {pin} {
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
 # Each clock pin is traced back through the layout to its clock port, noting any clock gate on the way, because the
@@ -94,7 +94,7 @@ if {[llength $sram_pins] != 20} {
 set sram_names {}
 foreach pin $sram_pins {
   lappend sram_names [get_full_name $pin]
-  lappend srams([lindex [clock_source [layout_pin $pin]] 0]) [latency $pin]
+  lappend srams([lindex [clock_source [layout_pin $pin]] 0]) [arrivals $pin]
 }
 if {[info exists srams()]} {
   utl::error FLW 931 "[llength $srams()] SRAM clock pins have no clock."
@@ -102,11 +102,18 @@ if {[info exists srams()]} {
 
 # LATENCY AND SKEW
 
-proc span {values} {
-  if {![llength $values]} {
+# A group's span runs from its earliest early arrival to its latest late arrival.
+proc span {pairs} {
+  if {![llength $pairs]} {
     return "-"
   }
-  return [format "%.0f-%.0f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set early {}
+  set late {}
+  foreach pair $pairs {
+    lappend early [lindex $pair 0]
+    lappend late [lindex $pair 1]
+  }
+  return [format "%.0f-%.0f" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
 set corner $::env(CORNERS)
@@ -118,7 +125,7 @@ if {[info exists ::env(CLOCK_REPORT)]} {
 }
 set report [open $report_file w]
 puts $report "mode $mode, corner $corner, $::env(CLOCK_PARASITICS) parasitics"
-puts $report [format "%-10s %-6s %6s %8s %8s %8s %10s %10s %10s" clock corner sinks min_ps max_ps skew_ps free_ps gated_ps sram_ps]
+puts $report [format "%-10s %-6s %6s %9s %9s %8s %10s %10s %10s" clock corner sinks early_ps late_ps skew_ps free_ps gated_ps sram_ps]
 set problems {}
 set clocks {}
 foreach clock [all_clocks] {
@@ -139,9 +146,9 @@ foreach clock [lsort $clocks] {
     if {[get_full_name $pin] in $sram_names} continue
     if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     if {[lindex [clock_source [layout_pin $pin]] 1]} {
-      lappend gated [latency $pin]
+      lappend gated [arrivals $pin]
     } else {
-      lappend free [latency $pin]
+      lappend free [arrivals $pin]
     }
   }
   set sram [expr {[info exists srams($clock)] ? $srams($clock) : {}}]
@@ -150,9 +157,15 @@ foreach clock [lsort $clocks] {
     lappend problems "$clock reaches no register or SRAM clock pin"
     continue
   }
-  set low [tcl::mathfunc::min {*}$all]
-  set high [tcl::mathfunc::max {*}$all]
-  puts $report [format "%-10s %-6s %6d %8.1f %8.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
+  set early {}
+  set late {}
+  foreach pair $all {
+    lappend early [lindex $pair 0]
+    lappend late [lindex $pair 1]
+  }
+  set low [tcl::mathfunc::min {*}$early]
+  set high [tcl::mathfunc::max {*}$late]
+  puts $report [format "%-10s %-6s %6d %9.1f %9.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
     [expr {$high - $low}] [span $free] [span $gated] [span $sram]]
   if {[regexp {^(core|lane[0-3])_clk$} $clock]} {
     if {$high > 350.0} {

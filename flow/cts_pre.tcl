@@ -37,6 +37,9 @@ set ::dbu [$block getDbUnitsPerMicron]
 set ::leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set ::wide_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set ::pad_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+# Clock gates become SLVT gates of twice the drive. The RTL's ICGx1 (RVT) took 40 to 73 ps to drive its leaf buffers
+# at the slow corner, against about 29 ps for a middle buffer, so the balance padded every free branch up to them.
+set ::gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set ::tree_count 0
 # Registers on one leaf buffer. At 32, two leaves of r09 read 61.3 and 64.6 ps at their clock pins at the typical
 # corner, against the 60 ps clock slew limit that sign-off applies there, and the next 24 leaves of 32 read 50 to
@@ -182,6 +185,7 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
   # the tap.
   foreach point [expr {[info exists gates($stripe)] ? $gates($stripe) : {}}] {
     set gate [[lindex $point 2] getInst]
+    $gate swapMaster $::gate_master
     set gated [[$gate findITerm GCLK] getNet]
     set registers {}
     foreach iterm [$gated getITerms] {

@@ -161,6 +161,7 @@ module cbr_demap #(
   logic [3:0]       eb_valid;
   logic [3:0][45:0] eb_word;
   logic [3:0]       eb_allow;
+  logic [3:0]       eb_lane_reset;  // each lane's reset, seen in the core
   logic [3:0]       pop_allow;
   logic             core_bonded;
 
@@ -238,7 +239,7 @@ module cbr_demap #(
       .rd_allow         (eb_allow[n]),
       .rd_valid         (eb_valid[n]),
       .rd_word          (eb_word[n]),
-      .rd_peer_in_reset ()
+      .rd_peer_in_reset (eb_lane_reset[n])
     );
 
     assign eb_allow[n] = !core_bonded || pop_allow[n];
@@ -254,6 +255,7 @@ module cbr_demap #(
 
   // CTRL is refused while any channel is enabled, so channel 0's copy of BONDED serves the whole core.
   for (genvar n = 0; n < 4; n++) begin : g_config
+    logic        enable;
     logic [34:0] word;
 
     cfg_capture #(
@@ -263,7 +265,7 @@ module cbr_demap #(
       .rst       (core_rst),
       .enable_in (ring_chan_enable[n]),
       .word_in   ({ring_bonded, ring_chan_client[2*n +: 2], ring_nominal[24*n +: 24], ring_loop_gain[8*n +: 8]}),
-      .enable    (chan_enable[n]),
+      .enable    (enable),
       .word      (word)
     );
 
@@ -274,6 +276,13 @@ module cbr_demap #(
   end
 
   assign core_bonded = g_config[0].word[34];
+
+  // Separate synchronizers can take one CHAN_EN write on different core edges, so bonded
+  // channels all follow channel 0's enable and start the lockstep run on the same frame.
+  assign chan_enable[0] = g_config[0].enable;
+  assign chan_enable[1] = core_bonded ? g_config[0].enable : g_config[1].enable;
+  assign chan_enable[2] = core_bonded ? g_config[0].enable : g_config[2].enable;
+  assign chan_enable[3] = core_bonded ? g_config[0].enable : g_config[3].enable;
 
   // DESKEW AND REASSEMBLY
 
@@ -345,6 +354,7 @@ module cbr_demap #(
   for (genvar n = 0; n < 4; n++) begin : g_chan
     logic                     demap_valid;
     logic [CHANNEL_WIDTH-1:0] demap_data;
+    logic                     demap_run;
     logic                     client_tick;
     logic [7:0]               client_code;
     logic [31:0]              client_data;
@@ -375,6 +385,7 @@ module cbr_demap #(
       .enable           (chan_enable[n]),
       .client           (chan_client[n]),
       .bonded           (core_bonded),
+      .in_reset         (core_bonded ? |eb_lane_reset : eb_lane_reset[n]),
       .in_valid         (eb_valid[n] && !core_bonded),
       .in_word          (eb_word[n]),
       .bond_valid       (bond_valid),
@@ -396,6 +407,7 @@ module cbr_demap #(
       .packed_data      (packed_data[n]),
       .out_valid        (demap_valid),
       .out_data         (demap_data),
+      .out_run          (demap_run),
       .oh_addr          (oh_addr[n]),
       .oh_snap          (oh_snap[n]),
       .oh_data          (oh_data[n]),
@@ -410,6 +422,7 @@ module cbr_demap #(
       .rst         (core_rst),
       .scan_en     (scan_en),
       .enable      (chan_enable[n]),
+      .run         (demap_run),
       .wr_valid    (demap_valid),
       .wr_data     (demap_data),
       .nominal     (chan_nominal[n]),

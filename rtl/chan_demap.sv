@@ -10,6 +10,7 @@ module chan_demap #(
   input  logic                     enable,
   input  logic [1:0]               client,
   input  logic                     bonded,
+  input  logic                     in_reset,          // a feeding lane's reset, seen in the core
   input  logic                     in_valid,          // elastic-buffer word
   input  logic [45:0]              in_word,
   input  logic                     bond_valid,        // OTU3 block from the deskew
@@ -31,6 +32,7 @@ module chan_demap #(
   input  logic [31:0]              packed_data,
   output logic                     out_valid,
   output logic [CHANNEL_WIDTH-1:0] out_data,
+  output logic                     out_run,           // client run in progress
   input  logic [5:0]               oh_addr,
   input  logic                     oh_snap,
   output logic [7:0]               oh_data,
@@ -51,10 +53,10 @@ module chan_demap #(
       input_drop <= 1'b0;
     end else if (bonded) begin
       input_valid <= bond_valid;
-      input_drop <= !bond_aligned;
+      input_drop <= !bond_aligned || in_reset;
     end else begin
       input_valid <= in_valid && in_word[44];
-      input_drop <= in_valid && !in_word[44];
+      input_drop <= (in_valid && !in_word[44]) || in_reset;
     end
   end
 
@@ -175,13 +177,13 @@ module chan_demap #(
       overhead = block == 8'd0;
       jc_column = block == 8'd0 && CHANNEL_INDEX == 3;
       pjo_column = block == 8'd1 && CHANNEL_INDEX == 0;
-      payload = block >= 8'd1 && block <= 8'd238 && block != 8'd80 && block != 8'd160;
+      payload = block >= 8'd1 && block <= 8'd238 && block != 8'd79 && block != 8'd159;
       overhead_index = {word_row, 2'(CHANNEL_INDEX)};
     end else begin
       overhead = word_column <= 10'd3;
       jc_column = word_column == 10'd3;
       pjo_column = word_column == 10'd4;
-      payload = word_column >= 10'd4 && word_column <= 10'd955 && !(word_column >= 10'd480 && word_column <= 10'd483);
+      payload = word_column >= 10'd4 && word_column <= 10'd955 && !(word_column >= 10'd476 && word_column <= 10'd479);
       overhead_index = {word_row, word_column[1:0]};
     end
   end
@@ -353,6 +355,21 @@ module chan_demap #(
 
   always_ff @(posedge clk) begin
     out_data <= fc_mode ? fc_data : narrow_data;
+  end
+
+  // CLIENT RUN
+  // An FC-1200 run also needs GFP in SYNC. The sync flag of the last run stays until the
+  // restart has cleared the chain, so it is taken only after the restart cycle.
+  logic fc_run;
+
+  assign fc_run = gfp_sync && class_running && !class_begin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_run <= 1'b0;
+    end else begin
+      out_run <= run_next && (!fc_mode || fc_run);
+    end
   end
 
   // STATUS COUNTERS

@@ -6,6 +6,7 @@ module client_buffer #(
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     enable,
+  input  logic                     run,         // the channel's client run is in progress
   input  logic                     wr_valid,
   input  logic [CHANNEL_WIDTH-1:0] wr_data,
   input  logic [23:0]              nominal,
@@ -29,9 +30,14 @@ module client_buffer #(
   localparam int PIECES = 64 / CHANNEL_WIDTH;
   localparam int INDEX_WIDTH = (PIECES > 2) ? 2 : 1;
 
+  // The end of a run empties the buffer and stops the pacer and the loop, so that every run
+  // fills to half before reading starts. The output word and the sticky flags clear only on
+  // reset and disable.
   logic clear;
+  logic restart;
 
   assign clear = rst || !enable;
+  assign restart = clear || !run;
 
   // WRITE STAGING
 
@@ -40,10 +46,10 @@ module client_buffer #(
   logic                   staged;       // staging holds a complete word
   logic                   piece_write;
 
-  assign piece_write = wr_valid && enable;
+  assign piece_write = wr_valid && !restart;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       piece_index <= '0;
       staged <= 1'b0;
     end else begin
@@ -86,7 +92,7 @@ module client_buffer #(
   assign phase_sum = {1'b0, phase} + increment;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       phase <= '0;
       tick <= 1'b0;
     end else begin
@@ -109,7 +115,7 @@ module client_buffer #(
   assign fetch = pop && !read_half[0];
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       read_half <= '0;
     end else if (pop) begin
       read_half <= read_half + 1'b1;
@@ -140,7 +146,7 @@ module client_buffer #(
   assign write_data = hold_valid ? hold_data : staging;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       write_word <= '0;
       hold_valid <= 1'b0;
     end else begin
@@ -206,7 +212,7 @@ module client_buffer #(
   logic [63:0] read_word;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       fetch_valid <= 1'b0;
       pop_valid <= 1'b0;
       select_valid <= 1'b0;
@@ -242,7 +248,7 @@ module client_buffer #(
   always_ff @(posedge clk) begin
     if (clear) begin
       out_data <= '0;
-    end else if (select_valid) begin
+    end else if (select_valid && !restart) begin
       out_data <= select_odd ? read_word[31:0] : read_word[63:32];
     end
   end
@@ -250,7 +256,7 @@ module client_buffer #(
   // FILL AND FLAGS
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (restart) begin
       fill <= '0;
     end else begin
       fill <= fill + (write_now ? 11'd2 : 11'd0) - (pop ? 11'd1 : 11'd0);
@@ -261,17 +267,21 @@ module client_buffer #(
     if (clear) begin
       underflow <= 1'b0;
       overflow <= 1'b0;
-      started <= 1'b0;
-    end else begin
+    end else if (!restart) begin
       if (pace && fill == '0) begin
         underflow <= 1'b1;
       end
       if (staged && !room) begin
         overflow <= 1'b1;
       end
-      if (use_tick_in ? tick_in : fill >= 11'd512) begin
-        started <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      started <= 1'b0;
+    end else if (use_tick_in ? tick_in : fill >= 11'd512) begin
+      started <= 1'b1;
     end
   end
 
@@ -285,7 +295,7 @@ module client_buffer #(
 
   rate_loop u_loop (
     .clk         (clk),
-    .rst         (clear),
+    .rst         (restart),
     .enable      (started),
     .fill        (fill),
     .nominal     (nominal),

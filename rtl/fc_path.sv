@@ -152,11 +152,13 @@ module fc_path #(
   );
 
   // OUTPUT GEARBOX
+  // The gearbox is held empty while GFP is out of SYNC, so that the first word after a return
+  // to SYNC starts with the first block of the new run. The rescrambler keeps its history.
   gearbox #(
     .WIDTH (CHANNEL_WIDTH)
   ) output_gearbox (
     .clk       (clk),
-    .rst       (clear),
+    .rst       (clear || !gfp_sync),
     .in_valid  (scrambled_valid),
     .in_block  (scrambled_block),
     .in_ready  (scrambled_ready),

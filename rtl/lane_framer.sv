@@ -20,7 +20,7 @@ module lane_framer (
   localparam logic [31:0] FAS_WORD = 32'hF6F6F628;
   localparam int FRAME_WORDS = 4080;
   localparam int OOF_ERRORS = 5;
-  localparam int LOF_FRAMES = 246;
+  localparam int LOF_WORDS = 246 * FRAME_WORDS;
 
   typedef enum logic [1:0] {
     HUNT     = 2'd0,
@@ -80,7 +80,7 @@ module lane_framer (
   logic [4:0]  offset;
   logic [4:0]  lowest_match;
   logic [2:0]  error_count;
-  logic [7:0]  lof_count;
+  logic [19:0] lof_count;    // words outside IN_FRAME
   logic [11:0] count;
   logic [11:0] word_pos;
   logic        hunt_hit;
@@ -142,7 +142,6 @@ module lane_framer (
       state <= HUNT;
       offset <= '0;
       error_count <= '0;
-      lof_count <= '0;
     end else begin
       state <= state_next;
 
@@ -155,17 +154,21 @@ module lane_framer (
       end else if (fas_check && state == IN_FRAME) begin
         error_count <= error_count + 3'd1;
       end
+    end
+  end
 
-      if (state_next == IN_FRAME) begin
-        lof_count <= '0;
-      end else if (state != IN_FRAME && lof_count != 8'(LOF_FRAMES)) begin
-        lof_count <= lof_count + 8'd1;
-      end
+  // LOSS OF FRAME
+  // Words are counted rather than frame starts, because a search hit restarts the position.
+  always_ff @(posedge clk) begin
+    if (rst || state_next == IN_FRAME) begin
+      lof_count <= '0;
+    end else if (match_valid && !lof) begin
+      lof_count <= lof_count + 20'd1;
     end
   end
 
   assign in_frame = state == IN_FRAME;
-  assign lof = lof_count == 8'(LOF_FRAMES);
+  assign lof = lof_count == 20'(LOF_WORDS);
   assign oof_event = state == IN_FRAME && state_next == HUNT;
   assign fas_error = state == IN_FRAME && fas_check && !fas_ok;
 

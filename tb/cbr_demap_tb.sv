@@ -161,6 +161,8 @@ module cbr_demap_tb;
   int          lane_fast_from [4];
   int          lane_fast_until [4];
   logic [3:0]  lane_slow;               // own period whatever the word
+  int          lane_noise [4];
+  logic [3:0]  lane_hold;               // clock stopped
   int          jump_word [4];
   int          jump_count [4];
   real         lock_period;             // lanes run at this period until they lock
@@ -191,6 +193,8 @@ module cbr_demap_tb;
       .slow               (lane_slow[lane]),
       .jump_word          (jump_word[lane]),
       .jump_count         (jump_count[lane]),
+      .noise              (lane_noise[lane]),
+      .hold               (lane_hold[lane]),
       .load               (lane_load),
       .drive              (lane_drive[lane]),
       .clk                (lane_clk[lane]),
@@ -231,6 +235,8 @@ module cbr_demap_tb;
   int          start_index [4];
   longint      start_position [4];
   longint      resync_position [4];
+  longint      resync_output [4];
+  logic [3:0]  resync_history;
   realtime     resync_time [4];
   int          words_compared [4];
   int          words_since_resync [4];
@@ -254,6 +260,8 @@ module cbr_demap_tb;
       .start_index        (start_index[channel]),
       .start_position     (start_position[channel]),
       .resync_position    (resync_position[channel]),
+      .resync_output      (resync_output[channel]),
+      .resync_history     (resync_history[channel]),
       .resync_time        (resync_time[channel]),
       .words_compared     (words_compared[channel]),
       .words_since_resync (words_since_resync[channel]),
@@ -276,22 +284,41 @@ module cbr_demap_tb;
 
   // CLOCKS
 
+  // A held clock stops low and resumes on its own grid.
+  logic core_held;
+  logic ring_held;
+
   initial begin
     realtime next_edge;
     core_clk = 1'b0;
+    core_held = 1'b0;
     wait (core_period > 0.0);
     next_edge = 0.3;
     forever begin
       #(next_edge - $realtime);
       core_clk = ~core_clk;
       next_edge = next_edge + core_period / 2.0;
+      if (!core_clk && core_held) begin
+        wait (!core_held);
+        next_edge = next_edge + core_period * $ceil(($realtime - next_edge) / core_period);
+      end
     end
   end
 
   initial begin
+    realtime next_edge;
     ring_clk = 1'b0;
-    #1.1;
-    forever #2.5 ring_clk = ~ring_clk;
+    ring_held = 1'b0;
+    next_edge = 1.1;
+    forever begin
+      #(next_edge - $realtime);
+      ring_clk = ~ring_clk;
+      next_edge = next_edge + 2.5;
+      if (!ring_clk && ring_held) begin
+        wait (!ring_held);
+        next_edge = next_edge + 5.0 * $ceil(($realtime - next_edge) / 5.0);
+      end
+    end
   end
 
   // RESET START
@@ -430,8 +457,9 @@ module cbr_demap_tb;
                          channel, previous_data[channel], chan_data[channel]));
         if (!pacing[channel] && chan_pi_step[channel] != 8'h00 && !chan_valid[channel])
           fail($sformatf("channel %0d pi_step is %02h before reading started", channel, chan_pi_step[channel]));
+        // The code returns to 0 when a run ends, at any time.
         if (chan_pi_step[channel] != previous_step[channel]) begin
-          if (core_cycles - last_step_change[channel] < 256)
+          if (core_cycles - last_step_change[channel] < 256 && chan_pi_step[channel] != 8'h00)
             fail($sformatf("channel %0d pi_step changed twice within %0d cycles",
                            channel, core_cycles - last_step_change[channel]));
           last_step_change[channel] = core_cycles;
@@ -468,6 +496,135 @@ module cbr_demap_tb;
       fail($sformatf("channel %0d gave %0d valids for %0d pacer ticks without underflow",
                      channel, pacing_valids[channel], pacing_sum[channel] >>> 24));
     $display("channel %0d: %0d valids for %0d pacer ticks", channel, pacing_valids[channel], pacing_sum[channel] >>> 24);
+  endtask
+
+  // RESTART CHECKS
+
+  // After a drop-out the client buffer starts again empty. The cut run
+  // delivers nothing after the drop-out, the step code stays 0 until
+  // reading starts at 512 words, and the first word read is the first word
+  // of the new run. Where the bench does not know the moment of the
+  // drop-out, the outage is taken to start at the first gap of 64 cycles
+  // without a valid.
+  localparam int      RESTART_GAP     = 64;
+  localparam realtime RESTART_UNKNOWN = 1.0e12;
+  localparam int      CUT_RUN         = 1;
+  localparam int      OUTAGE          = 2;
+  localparam int      NEW_RUN         = 3;
+
+  int      restart_phase [4];
+  realtime restart_dropout [4];          // latest end of the cut run's output
+  realtime restart_last_valid [4];
+  longint  restart_quiet [4];
+  longint  restart_bit [4];              // output bits before the new run
+  longint  restart_valids [4];
+
+  initial
+    foreach (restart_phase[channel])
+      restart_phase[channel] = 0;
+
+  always @(posedge core_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      restart_quiet[channel] = chan_valid[channel] ? 0 : restart_quiet[channel] + 1;
+      case (restart_phase[channel])
+        CUT_RUN: begin
+          if (chan_valid[channel] && $realtime > restart_dropout[channel])
+            fail($sformatf("channel %0d delivered a word of the cut run %0.1f ns after its drop-out", channel,
+                           $realtime - restart_dropout[channel]));
+          if (chan_valid[channel])
+            restart_last_valid[channel] = $realtime;
+          if ($realtime > restart_dropout[channel] || restart_quiet[channel] >= RESTART_GAP) begin
+            restart_phase[channel] = OUTAGE;
+            restart_bit[channel] = 32 * longint'(words_received[channel]);
+            pacing[channel] = 1'b0;
+          end
+        end
+        OUTAGE: begin
+          if (chan_valid[channel]) begin
+            restart_phase[channel] = NEW_RUN;
+            restart_valids[channel] = 0;
+            $display("channel %0d: outage from %0.1f ns to %0.1f ns", channel, restart_last_valid[channel], $realtime);
+          end else if (chan_pi_step[channel] != 8'h00) begin
+            fail($sformatf("channel %0d pi_step reads %02h during its outage, before reading of the new run started",
+                           channel, chan_pi_step[channel]));
+          end
+        end
+        NEW_RUN:
+          restart_valids[channel] += longint'(chan_valid[channel]);
+        default: ;
+      endcase
+    end
+  end
+
+  // The drop-out time is set once it is known.
+  task automatic watch_restart(input int channel, input realtime dropout);
+    restart_dropout[channel] = dropout;
+    restart_last_valid[channel] = $realtime;
+    restart_quiet[channel] = 0;
+    restart_phase[channel] = CUT_RUN;
+  endtask
+
+  // A lane word with in_frame = 0 reaches the channel about 10 lane cycles
+  // after the pins, and the output pipeline holds a few more ticks.
+  function automatic realtime dropout_after(input int lane);
+    return $realtime + 16.0 * lane_period[lane] + 32.0 * core_period;
+  endfunction
+
+  // During the outage the channel is neither started nor reading.
+  task automatic check_outage_status(input int channel);
+    wait (restart_phase[channel] != CUT_RUN);
+    if (restart_phase[channel] != OUTAGE)
+      fail($sformatf("channel %0d restarted before its outage status was read", channel));
+    expect_register(channel_status(channel, CHAN_STATUS), 8'h00, 8'h21,
+                    $sformatf("channel %0d CHAN_STATUS in its outage", channel));
+  endtask
+
+  // The fill is 512 words when reading starts, and the new run must then
+  // deliver without underflow. Its first word must start the new run, at the
+  // client bit that the start rule gives where the bench knows it (else -1),
+  // and for an FC-1200 restart that GFP alone caused, the client's
+  // descrambler must decode it with the history it already holds.
+  task automatic check_new_run(input int channel, input longint start_bit, input logic kept_history);
+    logic [7:0] fill;
+
+    wait (restart_phase[channel] == NEW_RUN);
+    read_register(channel_status(channel, FILL), fill);
+    if (fill < 8'h70 || fill > 8'h90)
+      fail($sformatf("channel %0d FILL reads %02h as reading of the new run starts, expected 512 words (80)", channel, fill));
+
+    wait ((!awaiting_resync[channel] && words_since_resync[channel] >= 8) || restart_valids[channel] > 4000);
+    if (awaiting_resync[channel])
+      fail($sformatf("channel %0d: no start candidate matches the first 4,000 words after the outage", channel));
+    if (resync_output[channel] != restart_bit[channel])
+      fail($sformatf("channel %0d: the new run starts at output bit %0d, but reading after the outage started at bit %0d",
+                     channel, resync_output[channel], restart_bit[channel]));
+    if (start_bit >= 0 && resync_position[channel] != start_bit)
+      fail($sformatf("channel %0d: the first word after the outage is client bit %0d, the start rule gives bit %0d",
+                     channel, resync_position[channel], start_bit));
+    if (kept_history && !resync_history[channel])
+      fail($sformatf("channel %0d: the first block after GFP regained SYNC does not descramble with the history of the output",
+                     channel));
+  endtask
+
+  // Some thousands of valids into the new run the fill is still near half
+  // and no underflow was counted for the outage.
+  task automatic check_new_run_settled(input int channel, input int valids);
+    logic [7:0] fill;
+    logic [7:0] code;
+    logic [7:0] expected;
+
+    wait (restart_phase[channel] == NEW_RUN && restart_valids[channel] >= valids);
+    expected = client[channel] == 1 ? 8'h23 : 8'h21;
+    expect_register(channel_status(channel, CHAN_STATUS), expected, 8'h2F,
+                    $sformatf("channel %0d CHAN_STATUS %0d valids after the restart", channel, valids));
+    read_register(channel_status(channel, FILL), fill);
+    read_register(channel_status(channel, PI_STEP), code);
+    $display("channel %0d: %0d valids after the restart FILL reads %02h and PI_STEP %02h", channel, valids, fill, code);
+    if (fill < 8'h60 || fill > 8'hA0)
+      fail($sformatf("channel %0d FILL reads %02h %0d valids after the restart", channel, fill, valids));
+    if (signed'(code) < -8'sd64 || signed'(code) > 8'sd63)
+      fail($sformatf("channel %0d PI_STEP reads %02h %0d valids after the restart", channel, code, valids));
+    restart_phase[channel] = 0;
   endtask
 
   // Arms a channel when its lane drives a chosen word.
@@ -849,6 +1006,16 @@ module cbr_demap_tb;
     if (channel == 0)
       $display("REALIGN_COUNT %0d", value);
   endtask
+
+  // Client bit at which the frame of a lane word starts.
+  function automatic longint frame_payload_bit(input int lane, input int word);
+    for (int record = 0; record < record_count[lane]; record++)
+      if (record_word[lane][record] == word)
+        return record_payload_bit[lane][record];
+    $display("BENCH FAIL %s: lane %0d has no frame at word %0d", test_name, lane, word);
+    $fatal(1, "stopped at the first failed check");
+    return -1;
+  endfunction
 
   // Frame record of the channel's own lane at which its output started, or -1.
   function automatic int start_record(input int channel);
@@ -1300,8 +1467,46 @@ module cbr_demap_tb;
     wait_words(4'hF, 300, "before the output resumed after the second core reset");
     scan_mode = 1'b0;
 
+    lane_resets_in_run();
     ring_reset_alone();
     check_minimum_words(minimum_words);
+  endtask
+
+  // Lane 1 is reset in mid-run and replays its file, so channel 1 starts
+  // again at the frame at which the lane first declared IN_FRAME. A second
+  // reset 200 words into that run, before its reading starts, makes the
+  // lane find the same frame alignment word in HUNT, so the run after it
+  // starts one frame later. No word of either cut run may follow. The lane
+  // runs at 1 ns while it hunts.
+  task automatic lane_resets_in_run();
+    int lane;
+
+    lane = 1;
+    arm_restart_channels(4'(1 << lane));
+    watch_restart(lane, RESTART_UNKNOWN);
+    wait_lane_edge(lane);
+    #(0.3 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b0;
+    jump_word[lane] = lane_first[lane];
+    jump_count[lane]++;
+    #(16.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+    restart_dropout[lane] = dropout_after(lane);
+    check_outage_status(lane);
+
+    wait (lane_index[lane] >= in_frame_word[lane] + 200);
+    wait_lane_edge(lane);
+    #(0.3 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b0;
+    jump_word[lane] = in_frame_word[lane] - LEAD_WORDS;
+    jump_count[lane]++;
+    lane_fast_from[lane] = jump_word[lane];
+    lane_fast_until[lane] = in_frame_word[lane] + FRAME_WORDS - 300;
+    #(16.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+
+    check_new_run(lane, frame_payload_bit(lane, in_frame_word[lane] + FRAME_WORDS), 1'b0);
+    check_new_run_settled(lane, 2000);
   endtask
 
   // A read is cut by ring reset, and the next packet starts in the first
@@ -1411,14 +1616,37 @@ module cbr_demap_tb;
     // Lane 3 alone. The files of the other lanes may end meanwhile, which
     // their checkers allow.
     arm_restart_channels(4'h8);
+    watch_restart(3, RESTART_UNKNOWN);
     lane_slow = 4'hF;
     #10;
     wait_lane_edge(3);
     start = clear_of_edges($realtime + 0.3 * lane_period[3]);
     replay_after_reset(3, start);
+    restart_dropout[3] = dropout_after(3);
     read_after_reset(lane_register(3, LANE_STATUS));
     lane_slow = 4'h0;
+    check_outage_status(3);
+    check_new_run(3, -1, 1'b0);
     wait_words(4'h8, minimum_after_resync, "before channel 3 resumed after its lane reset");
+    check_new_run_settled(3, 2000);
+
+    // GFP alone leaves SYNC on channel 2. Lane 2 steps back by whole frames
+    // in the payload of a row, which keeps it in frame, so the rest of the
+    // client frame in progress is corrupted and its next core header is
+    // errored. The buffer must start again all the same.
+    arm_channels(4'h4, 1'b1);
+    arm_restart |= 4'h4;
+    gfp_disturbed[2] = 1'b1;
+    repeat (2) @(posedge core_clk);
+    while (frame_position(2) % 1020 < 200 || frame_position(2) % 1020 > 800)
+      wait_lane_edge(2);
+    watch_restart(2, RESTART_UNKNOWN);
+    jump_word[2] = in_frame_word[2] + frame_position(2);
+    jump_count[2]++;
+    check_new_run(2, -1, 1'b1);
+    wait_words(4'h4, minimum_after_resync, "before channel 2 resumed after GFP left SYNC");
+    check_new_run_settled(2, 2000);
+    check_hec_errors(2);
     check_minimum_words(minimum_words);
   endtask
 
@@ -2351,6 +2579,8 @@ module cbr_demap_tb;
 
   // FRAMING
 
+  int loss_word;
+
   task automatic run_framing();
     int         first_bad [4];
     int         lost_word [4];
@@ -2399,6 +2629,15 @@ module cbr_demap_tb;
     end
     bring_up();
 
+    // channel 0 restarts after its lane has lost frame
+    loss_word = lost_word[0];
+    fork
+      begin
+        wait (lane_index[0] > loss_word);
+        watch_restart(0, dropout_after(0));
+      end
+    join_none
+
     // lanes that end early are read first
     for (int lane = 0; lane < 4; lane++) begin
       if (disturbed[lane])
@@ -2426,7 +2665,11 @@ module cbr_demap_tb;
       if (lane_index[lane] > found_word[lane] - 400)
         fail($sformatf("lane %0d regained frame before its status could be read", lane));
       expect_register(lane_register(lane, LANE_STATUS), 8'h02, 8'h03, $sformatf("lane %0d LANE_STATUS out of frame", lane));
+      if (lane == 0)
+        check_outage_status(0);
     end
+    if (disturbed[0])
+      check_new_run(0, moved[0] ? -1 : frame_payload_bit(0, found_word[0]), 1'b0);
     for (int lane = 0; lane < 4; lane++) begin
       if (!disturbed[lane])
         continue;
@@ -2458,7 +2701,77 @@ module cbr_demap_tb;
                          lane, resync_position[lane], lane, record_payload_bit[lane][record]));
       end
     end
+    if (disturbed[0])
+      check_new_run_settled(0, 2000);
     check_minimum_words(minimum_words);
+
+    if ($value$plusargs("lof_noise=%d", lof_noise))
+      check_loss_of_frame();
+  endtask
+
+  // LOSS OF FRAME
+
+  // LOF must rise at the 1,003,680th lane word outside IN_FRAME (246 frame
+  // periods), whatever HUNT and PRESYNC do meanwhile. After a reset lane 0
+  // carries random words (+lof_noise=1), or random words with a lone
+  // F6F6F628 every 5,000 to 60,000 words (+lof_noise=2). Only this lane
+  // clock runs through the stretch, and the ring clock runs again for the
+  // reads around the expected word. Even so the stretch takes about 13 s,
+  // far more than the sign-off runs may take together, so only make
+  // bench-extra runs it.
+  localparam int LOF_WORDS  = 246 * FRAME_WORDS;
+  localparam int LOF_BEFORE = 60;          // a read started this early must find no LOF
+  localparam int LOF_AFTER  = 8;           // and one started this late must find it
+
+  int lof_noise;
+
+  task automatic check_loss_of_frame();
+    int         first;
+    int         target;
+    int         started;
+    logic [7:0] value;
+
+    output_checks = 4'h0;
+    write_register(CHAN_EN_ADDRESS, 8'h00);
+    quiet_channels = 4'hF;
+    lane_hold[3:1] = 3'b111;
+
+    // released between two edges, so the framer takes the word on the pins
+    // at the next edge first
+    wait_lane_edge(0);
+    #(0.3 * lane_period[0]);
+    lane_rst_n[0] = 1'b0;
+    lane_noise[0] = lof_noise;
+    #(16.0 * lane_period[0]);
+    wait_lane_edge(0);
+    #(0.5 * lane_period[0]);
+    lane_rst_n[0] = 1'b1;
+    first = lane_index[0];
+    target = first + LOF_WORDS - 1;
+    deadline = $realtime + 1.2 * real'(LOF_WORDS) * lane_period[0] + 20000.0;
+    expect_register(lane_register(0, LANE_STATUS), 8'h02, 8'h07, "lane 0 LANE_STATUS after its release");
+    core_held = 1'b1;
+    ring_held = 1'b1;
+
+    wait (lane_index[0] >= target - 400);
+    ring_held = 1'b0;
+    ring_idle(2);
+    expect_register(lane_register(0, LANE_STATUS), 8'h02, 8'h07,
+                    $sformatf("lane 0 LANE_STATUS %0d words outside IN_FRAME", lane_index[0] - first));
+    wait (lane_index[0] >= target - LOF_BEFORE);
+    started = lane_index[0];
+    read_register(lane_register(0, LANE_STATUS), value);
+    if (value[2])
+      fail($sformatf("lane 0 LOF is set in a read started at its word %0d outside IN_FRAME, LOF is due at word %0d",
+                     started - first + 1, LOF_WORDS));
+    wait (lane_index[0] >= target + LOF_AFTER);
+    started = lane_index[0];
+    read_register(lane_register(0, LANE_STATUS), value);
+    if (!value[2] || value[1:0] != 2'b10)
+      fail($sformatf("lane 0 LANE_STATUS reads %02h in a read started at its word %0d outside IN_FRAME, LOF is due at word %0d",
+                     value, started - first + 1, LOF_WORDS));
+    $display("lane 0: LOF clear at word %0d and set at word %0d outside IN_FRAME, noise %0d",
+             target - LOF_BEFORE - first + 1, started - first + 1, lof_noise);
   endtask
 
   // RATE LOOP
@@ -2557,6 +2870,8 @@ module cbr_demap_tb;
       lane_copy[lane] = lane;
       lane_fast_from[lane] = 0;
       lane_fast_until[lane] = 0;
+      lane_noise[lane] = 0;
+      lane_hold[lane] = 1'b0;
     end
     nominal_follows_clock = 1'b1;
     lock_period = 0.0;

@@ -18,6 +18,8 @@ module channel_checker #(
   output int          start_index,
   output longint      start_position,     // expected bit at which the output started
   output longint      resync_position,    // expected bit of the last resynchronisation
+  output longint      resync_output,      // output bit at which it was found
+  output logic        resync_history,     // found with the history of the output before it
   output realtime     resync_time,
   output int          words_compared,
   output int          words_since_resync,
@@ -142,14 +144,33 @@ module channel_checker #(
     return plain;
   endfunction
 
+  // The client's descrambler holds the last 58 scrambled payload bits that
+  // it received, which skip the sync headers of the blocks before.
+  function automatic logic [57:0] output_history(longint out_start, int phase);
+    logic [57:0] state;
+    longint      position;
+    int          back_phase;
+    int          taken;
+    state = '0;
+    position = out_start - 1;
+    back_phase = phase == 0 ? 65 : phase - 1;
+    taken = 0;
+    while (taken < 58 && position >= 0) begin
+      if (back_phase >= 2) begin
+        state[taken] = received_bit(position);
+        taken++;
+      end
+      position--;
+      back_phase = back_phase == 0 ? 65 : back_phase - 1;
+    end
+    return state;
+  endfunction
+
   function automatic logic stream_matches(longint out_start, longint expected_start, logic keep_history);
     logic [57:0] state;
     int          phase;
-    state = '0;
-    if (keep_history)
-      for (int bit_index = 0; bit_index < 58; bit_index++)
-        state[bit_index] = received_bit(out_start - 1 - longint'(bit_index));
     phase = int'(expected_start % 66);
+    state = keep_history ? output_history(out_start, phase) : '0;
     for (longint bit_index = 0; bit_index < MATCH_BITS; bit_index++) begin
       if (descramble(received_bit(out_start + bit_index), phase, state) != expected_bit(expected_start + bit_index))
         return 1'b0;
@@ -164,10 +185,7 @@ module channel_checker #(
     out_position = out_start;
     expected_position = longint'(starts[candidate]);
     block_phase = int'(expected_position % 66);
-    history = '0;
-    if (keep_history)
-      for (int bit_index = 0; bit_index < 58; bit_index++)
-        history[bit_index] = received_bit(out_start - 1 - longint'(bit_index));
+    history = keep_history ? output_history(out_start, block_phase) : '0;
     state = TRACK;
     search_floor = out_start;
   endtask
@@ -220,6 +238,8 @@ module channel_checker #(
             awaiting_resync = 1'b0;
             resyncs++;
             resync_position = longint'(starts[candidate]);
+            resync_output = search_position;
+            resync_history = keep_history;
             resync_time = $realtime;
             bits_since_resync = 0;
             $display("channel %0d: resynchronised at output bit %0d to start candidate %0d (bit %0d) at %0.1f ns",
@@ -294,6 +314,8 @@ module channel_checker #(
     start_index = -1;
     start_position = -1;
     resync_position = -1;
+    resync_output = -1;
+    resync_history = 1'b0;
     resync_time = 0.0;
     resyncs = 0;
     awaiting_resync = 1'b0;

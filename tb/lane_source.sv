@@ -15,6 +15,8 @@ module lane_source #(
   input  logic        slow,               // period_ns at any word
   input  int          jump_word,          // next word to drive after a jump
   input  int          jump_count,         // a change jumps once
+  input  int          noise,              // NOISE_* words instead of the file
+  input  logic        hold,               // no clock edges while set
   input  logic        load,
   input  logic        drive,
   output logic        clk,
@@ -38,6 +40,11 @@ module lane_source #(
   localparam int          FRAME_WORDS = 4080;
   localparam int          FRAME_BYTES = 16320;
   localparam logic [31:0] FAS_WORD    = 32'hF6F6F628;
+
+  // Word sources other than the file
+  localparam int NOISE_NONE  = 0;
+  localparam int NOISE_PLAIN = 1;   // random words
+  localparam int NOISE_FALSE = 2;   // random words and a lone F6F6F628 every 5,000 to 60,000 words
 
   // Record kinds, one per frame alignment check.
   localparam int FOUND     = 0;   // match in HUNT, PRESYNC entered
@@ -259,6 +266,7 @@ module lane_source #(
     index = 0;
     word_count = 0;
     applied_period_ns = 1.0;
+    noise_state = 7 + LANE;
     wait (load);
     load_case();
     loaded = 1'b1;
@@ -273,6 +281,10 @@ module lane_source #(
     wait (loaded);
     next_edge = $realtime + phase_ns;
     forever begin
+      if (hold) begin
+        wait (!hold);
+        next_edge = $realtime + phase_ns;
+      end
       #(next_edge - $realtime);
       clk = ~clk;
       if (!slow && lock_period_ns > 0.0 && (index < switch_word || (index >= fast_from && index < fast_until)))
@@ -285,6 +297,20 @@ module lane_source #(
   int   timed_records = 0;
   logic driving = 1'b0;
   int   jumps_seen = 0;
+  int   noise_state = 1;
+  int   next_false = -1;
+
+  // A false frame alignment word is found in HUNT and fails its check in
+  // PRESYNC a frame later, because the next one comes at least 5,000 words on.
+  function automatic logic [31:0] noise_word(input int position);
+    if (noise == NOISE_FALSE && next_false < 0)
+      next_false = position + 5000 + int'($unsigned($random(noise_state)) % 55001);
+    if (noise == NOISE_FALSE && position == next_false) begin
+      next_false = -1;
+      return FAS_WORD;
+    end
+    return $random(noise_state);
+  endfunction
 
   always @(posedge clk) begin
     int position;
@@ -302,7 +328,7 @@ module lane_source #(
       driving = 1'b1;
       // The word changes on the edge itself, which saves a time step per word.
       // The design's input register still takes the word before it.
-      data <= word_at(position);
+      data <= noise != NOISE_NONE ? noise_word(position) : word_at(position);
       if (timed_records < record_count && record_word[timed_records] == position) begin
         record_time[timed_records] = $realtime;
         timed_records++;
