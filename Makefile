@@ -196,7 +196,7 @@ early: global-place
 	signoff run signoff/cbr_demap.toml --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # CI runs these in turn and reports each.
-ci: model-check bench four-state ci-flow early
+ci: model-check bench bench-extra four-state ci-flow early
 
 clean:
 	rm -rf $(WORK)

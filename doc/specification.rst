@@ -573,7 +573,11 @@ a column buffer, a clock gate or a middle buffer, and a leaf buffer of at most 2
 registers. Trunk and tap nets are routed at double spacing. Loads that arrive early get
 small buffers in front until each lies within half a buffer of the latest, first at the
 taps and then at every leaf. All core buffers are SLVT, and the tree is estimated on M5
-while it is built.
+while it is built. The clock gates are swapped to SLVT gates of twice the drive
+(``ICGx2_ASAP7_75t_SL``), because the RTL's ``ICGx1_ASAP7_75t_R`` took 40 to 73 ps to
+drive its leaf buffers at SS, against about 29 ps for a middle buffer, and every free
+branch was padded up to them. On one placement the swap took the latest late arrival
+at the clock tree stage from 382.7 to 336.2 ps and removed 1,708 pad buffers (run r18).
 
 Each of the 20 SRAM clock pins (16 on ``core_clk``, 4 on the lane clocks) is taken off
 the clock before the tree is built and given a buffer of its own beside the pin, at the

@@ -38,4 +38,5 @@ r15    16ef822   ECO detailed route,    +20.1       0.0         +8.2    n/a     
                  stopped twice
 r16    f734515   whole sign-off, FAIL   +17.2       0.0         +8.5    0         0       101,911 / 39,849 core          r16_release_candidate.rst
 r17    (trial)   clock tree only        n/a         n/a         n/a     n/a       n/a     r16's placement                r17_branch_sinks_trial.rst
+r18    837568b   clock tree (trial)     +1.8        0.0         n/a     n/a       n/a     its own placement              r18_clock_gate_drive.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
