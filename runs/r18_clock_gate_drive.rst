@@ -1,5 +1,5 @@
 Run r18: core clock insertion with OCV, and the clock gates
-==========================================================
+===========================================================
 
 The clock script used to take each clock pin's latency midway between its early and late
 arrival, so the 5% derates cancelled. The specification sets the 350 ps insertion limit at
