@@ -175,21 +175,27 @@ four-state:
 	vvp -n $(FOUR_STATE)/sim.vvp > $(FOUR_STATE)/sim.log 2>&1; status=$$?; cat $(FOUR_STATE)/sim.log; \
 		test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE)/sim.log
 
-# Checks that sign-off cannot hold: a force inside the design, and runs longer than its time budget.
+# Checks that sign-off cannot hold: a force inside the design, runs longer than its time budget,
+# and CHANNEL_WIDTH = 16, at which its lanes at 1 ns overflow the FC-1200 FIFO.
 BENCH_EXTRA := $(abspath $(BUILD))/bench_extra
-BENCH_FILES := tb/bonded_enable_tb.sv tb/cbr_demap_tb.sv tb/channel_checker.sv tb/lane_source.sv tb/ring_master.sv
-BENCH_EXTRA_RUNS := "+test=bonded_c" "+test=framing +lof_noise=1" "+test=framing +lof_noise=2"
+BENCH_FILES := tb/cbr_demap_tb.sv tb/channel_checker.sv tb/lane_source.sv tb/ring_master.sv
+BENCH_EXTRA_RUNS := "obj/bench +test=bonded_c" "obj/bench +test=framing +lof_noise=1" \
+	"obj/bench +test=framing +lof_noise=2" "obj/bench +test=workload +cut" \
+	"obj16/bench +test=workload +cut" "obj16/bench +test=resets_alone"
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 -o bench $(wildcard tests/models/*.v) $(SEQ_CELLS) $(RTL)
 
 bench-extra:
 	mkdir -p $(BENCH_EXTRA)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 --Mdir $(BENCH_EXTRA)/obj --top-module bonded_enable_tb -o bench \
-		$(wildcard tests/models/*.v) $(SEQ_CELLS) $(RTL) $(BENCH_FILES) > $(BENCH_EXTRA)/build.log 2>&1
+	$(VERILATOR_BENCH) --Mdir $(BENCH_EXTRA)/obj --top-module bonded_enable_tb tb/bonded_enable_tb.sv $(BENCH_FILES) \
+		> $(BENCH_EXTRA)/build.log 2>&1
+	$(VERILATOR_BENCH) --Mdir $(BENCH_EXTRA)/obj16 --top-module cut_word_tb +define+BENCH_CHANNEL_WIDTH=16 \
+		tb/cut_word_tb.sv $(BENCH_FILES) > $(BENCH_EXTRA)/build16.log 2>&1
 	status=0; for run in $(BENCH_EXTRA_RUNS); do \
-		$(BENCH_EXTRA)/obj/bench $$run +period_ns=0.88888 > $(BENCH_EXTRA)/run.log 2>&1; \
+		$(BENCH_EXTRA)/$$run +period_ns=0.88888 > $(BENCH_EXTRA)/run.log 2>&1; \
 		line=$$(grep "BENCH" $(BENCH_EXTRA)/run.log | tail -1); echo "$$run: $$line"; \
 		case "$$line" in "BENCH PASS") ;; *) status=1 ;; esac; \
-		cp $(BENCH_EXTRA)/run.log "$(BENCH_EXTRA)/$$(echo $$run | tr ' +=' '_  ' | tr -d ' ').log"; \
+		cp $(BENCH_EXTRA)/run.log "$(BENCH_EXTRA)/$$(echo $$run | tr ' +=/' '_  _' | tr -d ' ').log"; \
 	done; exit $$status
 
 early: global-place

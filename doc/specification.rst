@@ -997,6 +997,84 @@ to 4 (channels 0 and 2, control logic)    late, behind four stale words, and the
                                           to client.
 ========================================  ==========================================
 
+Each drop-out that a run causes is followed by restart checks, written from the start
+rules and the client buffer rules of the ports-and-registers note. No valid of the cut
+run may follow the drop-out, CHAN_STATUS reads 0 in bits 0 and 5 during the outage,
+and the step code stays 0 until reading starts again. FILL must read 448 to 576 words
+(70 to 90) as reading of the new run starts, the first word read must begin at a start
+candidate, and the output must match from there. Some valids later CHAN_STATUS shows no
+underflow, FILL lies between 384 and 640 words and the step code between -64 and 63.
+The checks follow the lane resets of ``resets_alone`` and ``resets_all``, the loss of
+frame in ``framing``, the GFP-only loss of SYNC in ``resets_all`` and the deskew
+realignment of ``bonded_b``. In ``bonded_b`` all four channels are watched, because
+channel 0's buffer and loop pace them, and the checks add no simulated time.
+
+After GFP alone has left SYNC the rescrambler goes on from blocks that the buffer
+emptied at the drop-out, so no client descrambler can decode the first 58 scrambled
+payload bits of the new run. For that restart the checker requires the sync header of
+a start candidate in the first output bit after the outage, leaves those 58 bits
+uncompared, and compares every later bit with the history taken from the output, as
+the client does. The first block must not decode from zero history, because the
+history goes on. A checker that may skip output searches again from its last compared
+bit, also after its expected stream has ended.
+
+We saw the new checks fail on scratch copies. A stale word forced onto channel 2 in
+the first valid after the outage gave::
+
+    BENCH FAIL resets_all: channel 2: the new run starts at output bit 440832, but reading after the outage started at bit 369024 at 49015.8 ns
+
+A rescrambler cleared while GFP is out of SYNC gave::
+
+    BENCH FAIL resets_all: channel 2: the first block after GFP regained SYNC descrambles from zero history, so the x^58 history did not go on at 46736.1 ns
+
+An output gearbox cleared only by reset and disable passed, because every GFP frame is
+71,808 bits, a whole number of words at either width, so the gearbox is empty when GFP
+leaves SYNC in this run.
+
+``make bench-extra`` builds two more benches with Verilator and runs what sign-off
+cannot hold. The first holds the ``bonded_enable_tb`` wrapper at 32 bits. The second
+holds ``cut_word_tb`` with the design at ``CHANNEL_WIDTH`` = 16, set through the
+macro ``BENCH_CHANNEL_WIDTH`` because a netlist has no parameter. The wrapper counts
+the 16-bit pieces that the cut run writes into the client buffer and fails unless the
+cut ends inside a 32-bit word (6,567 pieces). The old RTL below is that of 837568b
+with the fixed-stuff columns of 2d85989.
+
+====================  =====  ==========================================  ======  ===================================
+Run                   Width  What it adds                                Result  Old RTL
+====================  =====  ==========================================  ======  ===================================
+``bonded_c``          32     channel 3's synchronized enable held back   pass    output word 1613 expected 0a7e89b2,
+                             one core cycle at a frame start (a force)           actual f50a7e89
+``framing``           32     random words after a lane reset, LOF due    pass    a word of the cut run after the
+``+lof_noise=1``             at the 1,003,680th word outside IN_FRAME            drop-out, at the earlier restart
+                                                                                 check
+``framing``           32     the same with a lone F6F6F628 every 5,000   pass    as above
+``+lof_noise=2``             to 60,000 words
+``workload +cut``     32     lane 1 reset for 16 of its own cycles in    pass    a word of the cut run 0.2 ns after
+                             mid-run, lanes at their own rate                    the drop-out
+``workload +cut``     16     the same, with the cut inside a 32-bit      pass    as above
+                             word
+``resets_alone``      16     the STM-64 resets and restarts              pass    a word of the cut run 0.6 ns after
+                                                                                 the drop-out
+====================  =====  ==========================================  ======  ===================================
+
+With only the LOF counter of 837568b both LOF runs failed as they should::
+
+    BENCH FAIL framing: lane 0 LANE_STATUS 1003287 words outside IN_FRAME: register 010 reads 06, expected 02 under mask 07 at 1043996.1 ns
+
+With only the staging index of 837568b, which restart does not clear, the cut at 16 bits
+failed on the first word of the new run, whose first half was the stale half word::
+
+    BENCH FAIL channel 1: output word 2739 (expected word at bit 159456): expected 5d23b563 actual e186a462, first difference at bit 0, no later start candidate follows the mismatch
+
+On the old RTL four sign-off runs fail at the restart checks: ``resets_alone``,
+``resets_all`` and ``framing`` on a word of the cut run after the drop-out, and
+``bonded_b`` on a step code of 03 during the outage of the realignment. On the
+repaired RTL all twelve pass (``signoff run --only lock,design,bench``). Their
+simulated time is the same as before the restart checks (521 us against 523 us for
+the runs of 2d85989, whose ``resets_all`` stopped at its failure), and sign-off gave
+25.9 s of simulation against 24.7 s for the runs of 2d85989 just after it, on a
+machine loaded by a layout flow.
+
 Known weaknesses:
 
 * ``resets_all``, ``reset_sweep`` and ``bonded_b`` start from running traffic, not
@@ -1016,6 +1094,10 @@ Known weaknesses:
   route of about 38 GB, and on r13's database both attempts stopped with DRT-1231 at
   one flop input in the third pass (run r15). A repair that needs new cells is made by
   a new run of the flow.
+* The cut at 16 bits is a lane reset only. Five errored FAS words are not tried there,
+  because the ``workload`` lane files hold six frames, and the errored FAS words and the
+  return to IN_FRAME need seven after the channel starts. The cut falls inside a 32-bit
+  word for the timing of this run, which the wrapper checks, not by construction.
 * No run has a loss of frame on an FC-1200 lane without a reset. It drops the
   channel out as the lane reset of ``resets_all`` does, and takes the same restart.
 * The runs take 29.5 s of simulation, but up to 41.6 s on a heavily loaded machine,

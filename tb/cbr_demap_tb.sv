@@ -84,7 +84,12 @@ module cbr_demap_tb;
     assign lane_pin[lane] = lane_data[lane_copy[lane]];
   end
 
+  // Netlists have no parameter, so only a build that asks for another width sets it.
+`ifdef BENCH_CHANNEL_WIDTH
+  cbr_demap #(.CHANNEL_WIDTH(`BENCH_CHANNEL_WIDTH)) dut (
+`else
   cbr_demap dut (
+`endif
     .lane0_clk      (lane_clk[0]),
     .lane1_clk      (lane_clk[1]),
     .lane2_clk      (lane_clk[2]),
@@ -232,11 +237,13 @@ module cbr_demap_tb;
   int          arm_count [4];
   logic [3:0]  arm_skip;
   logic [3:0]  arm_restart;
+  logic [3:0]  arm_unknown_history;
   int          start_index [4];
   longint      start_position [4];
   longint      resync_position [4];
   longint      resync_output [4];
-  logic [3:0]  resync_history;
+  int          resync_history [4];
+  logic [3:0]  resync_zero_match;
   realtime     resync_time [4];
   int          words_compared [4];
   int          words_since_resync [4];
@@ -255,6 +262,7 @@ module cbr_demap_tb;
       .arm_count          (arm_count[channel]),
       .arm_skip           (arm_skip[channel]),
       .arm_restart        (arm_restart[channel]),
+      .arm_unknown_history (arm_unknown_history[channel]),
       .loaded             (checker_loaded[channel]),
       .locked             (locked[channel]),
       .start_index        (start_index[channel]),
@@ -262,6 +270,7 @@ module cbr_demap_tb;
       .resync_position    (resync_position[channel]),
       .resync_output      (resync_output[channel]),
       .resync_history     (resync_history[channel]),
+      .resync_zero_match  (resync_zero_match[channel]),
       .resync_time        (resync_time[channel]),
       .words_compared     (words_compared[channel]),
       .words_since_resync (words_since_resync[channel]),
@@ -581,10 +590,12 @@ module cbr_demap_tb;
 
   // The fill is 512 words when reading starts, and the new run must then
   // deliver without underflow. Its first word must start the new run, at the
-  // client bit that the start rule gives where the bench knows it (else -1),
-  // and for an FC-1200 restart that GFP alone caused, the client's
-  // descrambler must decode it with the history it already holds.
-  task automatic check_new_run(input int channel, input longint start_bit, input logic kept_history);
+  // client bit that the start rule gives where the bench knows it (else -1).
+  // After GFP alone has left SYNC the x^58 history must go on, so the first
+  // block then decodes only with the client's own history, never from zero.
+  localparam int HISTORY_UNKNOWN = 2;
+
+  task automatic check_new_run(input int channel, input longint start_bit, input logic gfp_only);
     logic [7:0] fill;
 
     wait (restart_phase[channel] == NEW_RUN);
@@ -601,8 +612,10 @@ module cbr_demap_tb;
     if (start_bit >= 0 && resync_position[channel] != start_bit)
       fail($sformatf("channel %0d: the first word after the outage is client bit %0d, the start rule gives bit %0d",
                      channel, resync_position[channel], start_bit));
-    if (kept_history && !resync_history[channel])
-      fail($sformatf("channel %0d: the first block after GFP regained SYNC does not descramble with the history of the output",
+    if (gfp_only && resync_history[channel] != HISTORY_UNKNOWN)
+      fail($sformatf("channel %0d: the restart after GFP left SYNC was not checked with an unknown history", channel));
+    if (gfp_only && resync_zero_match[channel])
+      fail($sformatf("channel %0d: the first block after GFP regained SYNC descrambles from zero history, so the x^58 history did not go on",
                      channel));
   endtask
 
@@ -830,6 +843,7 @@ module cbr_demap_tb;
       if (mask[channel]) begin
         arm_skip[channel] = skip;
         arm_restart[channel] = 1'b0;
+        arm_unknown_history[channel] = 1'b0;
         arm_count[channel]++;
       end
     end
@@ -1212,7 +1226,9 @@ module cbr_demap_tb;
   // reading resumes at the frame 0 boundary of its lock. They speed up only
   // once reading has stopped, which is at most 464 words after the reset:
   // the queue of the reset lane still holds up to the 208 words of skew, and
-  // another queue overflows 256 words after that.
+  // another queue overflows 256 words after that. The realignment restarts
+  // the buffer and loop of channel 0, which pace all four channels, as any
+  // drop-out does.
   task automatic realign_after_lane_reset();
     int lane;
     int found [4];
@@ -1227,6 +1243,8 @@ module cbr_demap_tb;
     realigned = 1'b1;
     while (frame_position(lane) < 100 || frame_position(lane) > FRAME_WORDS - 100)
       wait_lane_edge(lane);
+    for (int channel = 0; channel < 4; channel++)
+      watch_restart(channel, RESTART_UNKNOWN);
     wait_lane_edge(lane);
     #(0.3 * lane_period[lane]);
     lane_rst_n[lane] = 1'b0;
@@ -1241,7 +1259,15 @@ module cbr_demap_tb;
     end
     #(16.0 * lane_period[lane]);
     lane_rst_n[lane] = 1'b1;
+    for (int channel = 0; channel < 4; channel++)
+      restart_dropout[channel] = dropout_after(lane);
+
+    check_outage_status(0);
+    for (int channel = 0; channel < 4; channel++)
+      check_new_run(channel, -1, 1'b0);
     wait_words(4'hF, minimum_after_resync, "before the output resumed after the realignment");
+    check_new_run_settled(0, minimum_after_resync);
+    restart_phase = '{default: 0};
   endtask
 
   // Core reset alone for its minimum length while the lanes are read in
@@ -1403,6 +1429,39 @@ module cbr_demap_tb;
     check_minimum_words(minimum_words);
     if (test_name == "workload")
       report_acceptance();
+    if (test_name == "workload" && $test$plusargs("cut"))
+      cut_client_run();
+  endtask
+
+  // CUT RUN
+
+  // With +cut lane 1 is reset for 16 of its own cycles in mid-run and
+  // replays its file, and channel 1 must start a new run in an empty buffer.
+  // With CHANNEL_WIDTH = 16 the cut run can end inside a 32-bit word, whose
+  // first half the new run must not inherit. The sign-off runs cannot hold
+  // this, because their lanes at 1 ns overflow the FC-1200 FIFO at that
+  // width, so only make bench-extra runs it.
+  task automatic cut_client_run();
+    int lane;
+
+    lane = 1;
+    arm_restart_channels(4'(1 << lane));
+    watch_restart(lane, RESTART_UNKNOWN);
+    wait_lane_edge(lane);
+    #(0.3 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b0;
+    jump_word[lane] = lane_first[lane];
+    jump_count[lane]++;
+    #(16.0 * lane_period[lane]);
+    lane_rst_n[lane] = 1'b1;
+    restart_dropout[lane] = dropout_after(lane);
+
+    // the lane hunts at 1 ns, and slows down before its channel starts
+    lane_fast_from[lane] = lane_first[lane];
+    lane_fast_until[lane] = in_frame_word[lane] - 300;
+    check_outage_status(lane);
+    check_new_run(lane, -1, 1'b0);
+    check_new_run_settled(lane, 2000);
   endtask
 
   // Every channel counts the broadcast justification decision. In a case with
@@ -1636,6 +1695,7 @@ module cbr_demap_tb;
     // errored. The buffer must start again all the same.
     arm_channels(4'h4, 1'b1);
     arm_restart |= 4'h4;
+    arm_unknown_history |= 4'h4;
     gfp_disturbed[2] = 1'b1;
     repeat (2) @(posedge core_clk);
     while (frame_position(2) % 1020 < 200 || frame_position(2) % 1020 > 800)
@@ -2864,6 +2924,7 @@ module cbr_demap_tb;
       arm_count[lane] = 0;
       arm_skip[lane] = 1'b0;
       arm_restart[lane] = 1'b0;
+      arm_unknown_history[lane] = 1'b0;
       lane_slow[lane] = 1'b0;
       jump_word[lane] = 0;
       jump_count[lane] = 0;

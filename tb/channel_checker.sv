@@ -13,13 +13,15 @@ module channel_checker #(
   input  int          arm_count,          // a change allows one resynchronisation
   input  logic        arm_skip,           // and lets it skip corrupted output
   input  logic        arm_restart,        // or return to an earlier start candidate
+  input  logic        arm_unknown_history, // and descramble from an unknown history
   output logic        loaded,
   output logic        locked,
   output int          start_index,
   output longint      start_position,     // expected bit at which the output started
   output longint      resync_position,    // expected bit of the last resynchronisation
   output longint      resync_output,      // output bit at which it was found
-  output logic        resync_history,     // found with the history of the output before it
+  output int          resync_history,     // HISTORY_* with which it was found
+  output logic        resync_zero_match,  // and it also matched from zero history
   output realtime     resync_time,
   output int          words_compared,
   output int          words_since_resync,
@@ -32,6 +34,12 @@ module channel_checker #(
   localparam int MAX_STARTS  = 1024;
   localparam longint MATCH_BITS  = 128;
   localparam longint SPLICE_BACK = 96;   // bits of the old stream that may match the new one by chance
+
+  // Descrambler history at a start
+  localparam int HISTORY_ZERO    = 0;
+  localparam int HISTORY_OUTPUT  = 1;    // the 58 payload bits of the output before it
+  localparam int HISTORY_UNKNOWN = 2;    // taken from the new run itself, as a client would
+  localparam int UNKNOWN_BITS    = 58;
 
   logic [31:0] expected [0:MAX_WORDS-1];
   logic [31:0] received [0:MAX_WORDS-1];
@@ -60,6 +68,8 @@ module channel_checker #(
   logic        armed;
   logic        skip_mode;
   logic        restart_mode;
+  logic        unknown_mode;
+  int          unknown_left;              // payload bits still to pass uncompared
   int          arms_seen;
 
   assign words_compared = int'(compared_bits / 32);
@@ -166,13 +176,22 @@ module channel_checker #(
     return state;
   endfunction
 
-  function automatic logic stream_matches(longint out_start, longint expected_start, logic keep_history);
+  // With an unknown history the first 58 payload bits only fill the state.
+  // After GFP alone has left SYNC the rescrambler goes on from blocks that the
+  // client buffer emptied at the drop-out, so no client can decode them.
+  function automatic logic stream_matches(longint out_start, longint expected_start, int history_kind);
     logic [57:0] state;
     int          phase;
+    int          skipped;
+    logic        plain;
     phase = int'(expected_start % 66);
-    state = keep_history ? output_history(out_start, phase) : '0;
+    state = history_kind == HISTORY_OUTPUT ? output_history(out_start, phase) : '0;
+    skipped = history_kind == HISTORY_UNKNOWN ? 0 : UNKNOWN_BITS;
     for (longint bit_index = 0; bit_index < MATCH_BITS; bit_index++) begin
-      if (descramble(received_bit(out_start + bit_index), phase, state) != expected_bit(expected_start + bit_index))
+      plain = descramble(received_bit(out_start + bit_index), phase, state);
+      if (skipped < UNKNOWN_BITS && phase >= 2)
+        skipped++;
+      else if (plain != expected_bit(expected_start + bit_index))
         return 1'b0;
       phase = phase == 65 ? 0 : phase + 1;
     end
@@ -181,11 +200,12 @@ module channel_checker #(
 
   // START AND RESYNCHRONISATION
 
-  task automatic lock_at(longint out_start, int candidate, logic keep_history);
+  task automatic lock_at(longint out_start, int candidate, int history_kind);
     out_position = out_start;
     expected_position = longint'(starts[candidate]);
     block_phase = int'(expected_position % 66);
-    history = keep_history ? output_history(out_start, block_phase) : '0;
+    history = history_kind == HISTORY_OUTPUT ? output_history(out_start, block_phase) : '0;
+    unknown_left = history_kind == HISTORY_UNKNOWN ? UNKNOWN_BITS : 0;
     state = TRACK;
     search_floor = out_start;
   endtask
@@ -196,8 +216,8 @@ module channel_checker #(
     for (int candidate = 0; candidate < start_count; candidate++) begin
       if (longint'(starts[candidate]) + MATCH_BITS > expected_bits)
         break;
-      if (stream_matches(0, longint'(starts[candidate]), 1'b0)) begin
-        lock_at(0, candidate, 1'b0);
+      if (stream_matches(0, longint'(starts[candidate]), HISTORY_ZERO)) begin
+        lock_at(0, candidate, HISTORY_ZERO);
         start_index = candidate;
         start_position = longint'(starts[candidate]);
         locked = 1'b1;
@@ -214,10 +234,12 @@ module channel_checker #(
   // After a disturbance that the bench caused, the stream may end at any bit
   // and continue from a later start candidate. Only the splice point and the
   // candidate are searched for. In skip mode corrupted output may come between.
+  // An FC-1200 restart is tried from zero history and from the output's
+  // history, or only from an unknown one where the bench asks for it.
   task automatic resync();
     longint limit;
     longint old_position;
-    logic   keep_history;
+    int     history_kind;
     forever begin
       limit = received_bits - MATCH_BITS;
       if (!skip_mode && mismatch_out < limit)
@@ -231,15 +253,22 @@ module channel_checker #(
         if (longint'(starts[candidate]) + MATCH_BITS > expected_bits)
           break;
         for (int option = 0; option < (fc_client ? 2 : 1); option++) begin
-          keep_history = option == 1 && search_position >= 58;
-          if (stream_matches(search_position, longint'(starts[candidate]), keep_history)) begin
-            lock_at(search_position, candidate, keep_history);
+          if (unknown_mode && fc_client)
+            history_kind = option == 0 ? HISTORY_UNKNOWN : -1;
+          else
+            history_kind = option == 1 && search_position >= 58 ? HISTORY_OUTPUT : HISTORY_ZERO;
+          if (history_kind < 0)
+            continue;
+          if (stream_matches(search_position, longint'(starts[candidate]), history_kind)) begin
+            resync_zero_match = history_kind == HISTORY_ZERO
+                                || stream_matches(search_position, longint'(starts[candidate]), HISTORY_ZERO);
+            lock_at(search_position, candidate, history_kind);
             armed = 1'b0;
             awaiting_resync = 1'b0;
             resyncs++;
             resync_position = longint'(starts[candidate]);
             resync_output = search_position;
-            resync_history = keep_history;
+            resync_history = history_kind;
             resync_time = $realtime;
             bits_since_resync = 0;
             $display("channel %0d: resynchronised at output bit %0d to start candidate %0d (bit %0d) at %0.1f ns",
@@ -277,6 +306,7 @@ module channel_checker #(
 
   task automatic track();
     logic plain;
+    logic skipped;
     while (state == TRACK && out_position < received_bits) begin
       if (expected_position >= expected_bits) begin
         state = DONE;
@@ -287,7 +317,10 @@ module channel_checker #(
         word_phase = block_phase;
       end
       plain = descramble(received_bit(out_position), block_phase, history);
-      if (plain != expected_bit(expected_position)) begin
+      skipped = unknown_left > 0 && block_phase >= 2;
+      if (skipped) begin
+        unknown_left--;
+      end else if (plain != expected_bit(expected_position)) begin
         if (!armed)
           report_mismatch(out_position, expected_position, "no resynchronisation allowed here");
         state = RESYNC;
@@ -301,8 +334,10 @@ module channel_checker #(
       out_position++;
       expected_position++;
       block_phase = block_phase == 65 ? 0 : block_phase + 1;
-      compared_bits++;
-      bits_since_resync++;
+      if (!skipped) begin
+        compared_bits++;
+        bits_since_resync++;
+      end
     end
   endtask
 
@@ -315,7 +350,10 @@ module channel_checker #(
     start_position = -1;
     resync_position = -1;
     resync_output = -1;
-    resync_history = 1'b0;
+    resync_history = HISTORY_ZERO;
+    resync_zero_match = 1'b0;
+    unknown_mode = 1'b0;
+    unknown_left = 0;
     resync_time = 0.0;
     resyncs = 0;
     awaiting_resync = 1'b0;
@@ -344,7 +382,15 @@ module channel_checker #(
       armed = 1'b1;
       skip_mode = arm_skip;
       restart_mode = arm_restart;
+      unknown_mode = arm_unknown_history;
       awaiting_resync = 1'b1;
+      // a run that outlasted its file may still restart where skipping is allowed
+      if (state == DONE && skip_mode) begin
+        state = RESYNC;
+        mismatch_out = out_position;
+        mismatch_expected = expected_bits;
+        search_position = out_position;
+      end
     end
 
     if (check && valid && loaded) begin
