@@ -1154,15 +1154,22 @@ so no project script repeats them.
 RTL freeze
 ----------
 
-RTL freeze was declared on the RTL of commit 5f676e0. It has been lifted once, for the
-failure of ``resets_all`` after a reset of lane 3 alone with FC-1200 traffic (see
-Verification). The FC-1200 path of a channel is now also cleared in the cycle that
-carries the first word of each run (``restart`` of ``fc_path``, from ``class_begin``
-of ``chan_demap``), so that GFP hunts again and the rescrambler history is zero after
-the channel drops out, as the start rules of the ports-and-registers note ask. No
-other RTL line changed, and the RTL is frozen again with that change. r13 was built
-from the RTL of 5f676e0, and r16 from the changed RTL, with 43 more synthesized cells
-(81,302).
+RTL freeze was declared on the RTL of commit 5f676e0. The RTL has changed since only
+for these repairs, each with its testbench check (see Verification):
+
+* The FC-1200 path of a channel is cleared in the cycle that carries the first word of
+  each run (``restart`` of ``fc_path``, from ``class_begin`` of ``chan_demap``).
+* The fixed stuff of OPU2 and OPU3 is dropped at G.709's columns, lane words 476 to
+  479 and OTU3 blocks 79 and 159.
+* The client buffer, pacer and rate loop are held clear while the channel's run is
+  stopped (``out_run`` of ``chan_demap``, which also needs GFP in SYNC for FC-1200
+  and falls as soon as the core sees a reset of a feeding lane), and the FC-1200
+  output gearbox is held empty while GFP is out of SYNC.
+* LOF counts lane words outside IN_FRAME.
+* In bonded mode the four channels take channel 0's synchronized enable.
+
+The RTL is frozen again at commit 2d85989, from which r19 was built (81,411
+synthesized cells).
 
 ``CHANNEL_WIDTH`` is 32. The outline is fixed with it: a die of 159.84 um x
 254.88 um with the core 1.08 um inside (157.68 um x 252.72 um, four stripes of
