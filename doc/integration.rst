@@ -8,15 +8,11 @@ north edge and takes the core clock at the centre of its south edge. The functio
 the ports and the registers are specified in *cbr_demap ports and registers*, and
 the structure and budgets in the *cbr_demap specification*.
 
-Every figure in these notes is from run r16 unless it names another run. Run r16 is
-the release candidate: ``make signoff NUM_CORES=12`` from a clean checkout of commit
-f734515, with ``make -o final handoff`` and ``make -o final model-compare`` run in the
-same checkout once the final stage had ended.
-
-Run r16 is not signed off. Its sign-off gave SIGNOFF FAIL, because one register clock
-pin of ``ring_clk`` (``u_ring_node.data[2]$_DFF_P_/CLK``) misses the clock slew limit
-at TT and the wire length moved from its recorded figure (see Results). The last
-database to pass sign-off is run r13, built from the RTL of commit 5f676e0.
+Every figure in these notes is from run r19 unless it names another run. Run r19 is
+release 1.0: ``make signoff NUM_CORES=12`` from a clean checkout of commit 2d85989,
+whose release run in the same checkout, at commit 4599f9b with the same RTL,
+constraints and flow, gave SIGNOFF PASS. ``make -o final handoff`` and ``make -o final
+model-compare`` ran in the same checkout once the final stage had ended.
 
 Outline and placement
 ---------------------
@@ -75,14 +71,14 @@ the edge and to the M9 supply straps from above.
 Layer  Signals                     Signal wire (mm)              Supply
 =====  ==========================  ============================  ================================
 M1     none                        0                             rails
-M2     routing                     94.6                          rails
-M3     routing                     219.8
-M4     routing, east and west      108.0                         SRAM supply pins (inside the
+M2     routing                     94.4                          rails
+M3     routing                     222.5
+M4     routing, east and west      104.6                         SRAM supply pins (inside the
        pins                                                      macros)
-M5     routing, north and south    105.9                         stripes
+M5     routing, north and south    105.7                         stripes
        pins
-M6     routing                     14.9                          stripes
-M7     routing                     4.6                           straps
+M6     routing                     15.4                          stripes
+M7     routing                     2.9                           straps
 M8     none                        0                             straps
 M9     none                        0                             straps, supply pins
 =====  ==========================  ============================  ================================
@@ -95,26 +91,31 @@ Clocks
 
 Every clock enters at a pin and is buffered inside. No clock is generated or divided
 in the block, and all clocks are asynchronous to each other. The insertion delays
-below are the clock tables of the hand-off (extracted parasitics), from the
-clock pin to every register and SRAM clock pin, each taken midway between its early
-and late arrival. Shift mode gave the same figures as functional mode.
+below are the clock tables of the hand-off (extracted parasitics), from the clock pin
+to every register and SRAM clock pin, with the constraints' 5% derates and driving
+cells. Each range runs from the earliest early arrival to the latest late arrival,
+and the skew is the width of that range, so it holds the whole OCV spread with no
+credit for the shared part of the tree. Shift mode gave the same figures as
+functional mode.
 
 =============  ===========  =============  ========================  ========================  ======
 Clock pin      Period,      Period,        Insertion at SS, ps       Insertion at FF, ps       Sinks
-               ``func``     ``shift``      (min to max, skew)        (min to max, skew)
+               ``func``     ``shift``      (early to late, skew)     (early to late, skew)
 =============  ===========  =============  ========================  ========================  ======
-``core_clk``   888.88 ps    5.0 ns         303.9 to 339.9 (36.1)     201.2 to 236.1 (34.9)     20,104
-``lane0_clk``  2883.5 ps    5.0 ns         127.4 to 150.5 (23.0)     80.5 to 100.1 (19.7)      436
-``lane1_clk``  2883.5 ps    5.0 ns         117.8 to 138.3 (20.5)     73.7 to 83.6 (9.9)        436
-``lane2_clk``  2883.5 ps    5.0 ns         118.3 to 139.1 (20.8)     73.3 to 84.1 (10.8)       436
-``lane3_clk``  2883.5 ps    5.0 ns         118.3 to 138.1 (19.8)     73.1 to 82.7 (9.7)        436
-``ring_clk``   5.0 ns       5.0 ns         130.1 to 169.3 (39.2)     88.6 to 122.3 (33.6)      410
+``core_clk``   888.88 ps    5.0 ns         247.6 to 321.9 (74.3)     172.1 to 228.5 (56.4)     20,108
+``lane0_clk``  2883.5 ps    5.0 ns         117.8 to 150.7 (33.0)     74.5 to 96.6 (22.2)       448
+``lane1_clk``  2883.5 ps    5.0 ns         118.8 to 152.7 (33.8)     74.1 to 94.3 (20.2)       448
+``lane2_clk``  2883.5 ps    5.0 ns         111.5 to 147.3 (35.8)     69.7 to 88.0 (18.3)       448
+``lane3_clk``  2883.5 ps    5.0 ns         110.2 to 145.4 (35.1)     68.8 to 88.6 (19.8)       448
+``ring_clk``   5.0 ns       5.0 ns         146.0 to 194.4 (48.4)     92.3 to 127.6 (35.3)      410
 =============  ===========  =============  ========================  ========================  ======
 
-* ``core_clk`` runs at 1.125 GHz. Its sinks are 20,088 scan flops and the clock pins
-  of 16 SRAMs, which sit at 309 to 335 ps at SS, inside the register spread.
+* ``core_clk`` runs at 1.125 GHz. Its sinks are 20,092 scan flops and the clock pins
+  of 16 SRAMs, which sit at 255 to 313 ps at SS, inside the register spread. The
+  latest late arrival, 321.9 ps, is the insertion delay that the specification caps.
+  The port budgets count from the mean arrival instead (next section).
 * The lane clocks are recovered by the SerDes at 334.7 to 346.8 MHz, and the block is
-  timed at the fastest. Each reaches 435 flops and the write clock of its elastic
+  timed at the fastest. Each reaches 447 flops and the write clock of its elastic
   buffer.
 * The specification caps the insertion delay of ``core_clk`` and of each lane clock
   at 350 ps and their skew at 80 ps. ``ring_clk`` has no cap.
@@ -131,20 +132,20 @@ balances against.
 ==============================  ==========  ==========  ==========
 Clock                           SS (ps)     TT (ps)     FF (ps)
 ==============================  ==========  ==========  ==========
-``core_clk``                    320.7       253.3       217.8
-``lane0_clk`` .. ``lane3_clk``  122.3 to    92.0 to     76.1 to
-                                134.2       102.3       85.5
-``ring_clk``                    161.5       128.2       112.2
+``core_clk``                    283.2       227.2       197.9
+``lane0_clk`` .. ``lane3_clk``  122.5 to    92.4 to     76.5 to
+                                131.6       100.0       83.4
+``ring_clk``                    167.3       128.5       108.8
 ==============================  ==========  ==========  ==========
 
 * ``core_clk``. The top delivers it so that the client PHY TX FIFO flops that capture
   ``chanN_*`` are clocked at the block's mean arrival, and so that all four slices
   see the same latency. The core clocks of the four slices and of the PHY are then
   one balanced tree, with each slice's ``core_clk`` pin taking the place of a group
-  of sinks about 321 ps deep at SS and 218 ps at FF.
+  of sinks about 283 ps deep at SS and 198 ps at FF.
 * Lane clocks. The 1.15 ns of lane N counts from the block's mean arrival of
   ``laneN_clk``, so the SerDes launch flop of lane N must be clocked at that time,
-  122.3 to 134.2 ps after the pin at SS and 76.1 to 85.5 ps at FF. A launch flop
+  122.5 to 131.6 ps after the pin at SS and 76.5 to 83.4 ps at FF. A launch flop
   clocked earlier takes from the hold margin at our input registers, and one clocked
   later takes from the 1.15 ns.
 * ``ring_clk``. One ring clock serves all four slices and the ring master, balanced
@@ -183,17 +184,17 @@ scan mode          ``scan_mode``                                    none        
   of their chain's period (1.153 ns on lane chains, 2.0 ns on the ring chain, 0.356 ns
   on core chains).
 
-At sign-off the client outputs kept 229.6 ps of setup slack at SS
-(``chan0_pi_step[7]``). The port registers of ``core_clk`` sat within 14.7 ps of its
-mean arrival at SS (limit 44.4 ps), and those of each lane clock within 5.1 ps.
+At sign-off the client outputs kept 223.8 ps of setup slack at SS
+(``chan0_pi_step[2]``). The port registers of ``core_clk`` sat within 9.4 ps of its
+mean arrival at SS (limit 44.4 ps), and those of each lane clock within 2.8 ps.
 
 Output hold at the client PHY
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The minimum output delay of 0 ns on ``chanN_*`` assumes that the PHY captures with a
 clock at the block's mean ``core_clk`` arrival and needs no hold time beyond it. The
-block's worst output hold slack is 47.4 ps at FF (``chan1_data[3]``, after the 8 ps
-of hold uncertainty), and 92.9 ps at SS. That margin is all the top has for the PHY
+block's worst output hold slack is 46.8 ps at FF (``chan1_valid``, after the 8 ps
+of hold uncertainty), and 100.1 ps at SS. That margin is all the top has for the PHY
 flop's hold time, for its clock running late against our mean arrival, and for the
 wire. A later PHY clock must be met with hold buffers at the top. Note that the
 timing models overstate this margin (see Timing models).
@@ -285,7 +286,7 @@ Four slices chain in series.
 
 Between two slices the budgets meet at the middle of the 5 ns period (2.5 ns out, 2.5
 ns in). In the timing models ``ring_out_frame`` leaves at most 0.32 ns after the
-``ring_clk`` pin at SS into 5.76 fF, and ``ring_rst_n`` needs 0.32 ns of setup, both
+``ring_clk`` pin at SS into 5.76 fF, and ``ring_rst_n`` needs 0.37 ns of setup, both
 before the top's derate. With the ring clock balanced at the slices' pins, a hop
 therefore leaves about 4 ns for the wire around the outline and its repeaters.
 
@@ -297,30 +298,33 @@ chain mixes clocks or ends on the first stage of a synchronizer. Each flop drive
 next through its inverting output, so a chain of odd length inverts the pattern from
 ``scan_in`` to ``scan_out``.
 
-=====  ===========================  =============  =======  =========
-Chain  Ports                        Clock          Flops    Inverting
-=====  ===========================  =============  =======  =========
-0      ``scan_in[0]``,              ``lane0_clk``  435      yes
-       ``scan_out[0]``
-1      ``scan_in[1]``,              ``lane1_clk``  435      yes
-       ``scan_out[1]``
-2      ``scan_in[2]``,              ``lane2_clk``  435      yes
-       ``scan_out[2]``
-3      ``scan_in[3]``,              ``lane3_clk``  435      yes
-       ``scan_out[3]``
-4      ``scan_in[4]``,              ``ring_clk``   410      no
-       ``scan_out[4]``
-5..12  ``scan_in[5..12]``,          ``core_clk``   2,511    yes
-       ``scan_out[5..12]``                         each
-=====  ===========================  =============  =======  =========
+=======  ===========================  =============  =======  =========
+Chain    Ports                        Clock          Flops    Inverting
+=======  ===========================  =============  =======  =========
+0        ``scan_in[0]``,              ``lane0_clk``  447      yes
+         ``scan_out[0]``
+1        ``scan_in[1]``,              ``lane1_clk``  447      yes
+         ``scan_out[1]``
+2        ``scan_in[2]``,              ``lane2_clk``  447      yes
+         ``scan_out[2]``
+3        ``scan_in[3]``,              ``lane3_clk``  447      yes
+         ``scan_out[3]``
+4        ``scan_in[4]``,              ``ring_clk``   410      no
+         ``scan_out[4]``
+5, 7,    ``scan_in[N]``,              ``core_clk``   2,512    no
+9, 11    ``scan_out[N]``                             each
+6, 8,    ``scan_in[N]``,              ``core_clk``   2,511    yes
+10, 12   ``scan_out[N]``                             each
+=======  ===========================  =============  =======  =========
 
-The chains hold all 22,238 flops. The 16 SRAMs are not on any chain, and the block has
+The chains hold all 22,290 flops. The 16 SRAMs are not on any chain, and the block has
 no memory test of its own.
 
 * ``scan_mode`` is a static test pin. It is 1 for the whole test, which bypasses the
   reset synchronizers, and 0 in operation.
 * ``scan_en`` selects shift. It drives the scan enable of every flop and the test
-  enable of every clock gate (``ICGx1_ASAP7_75t_R``), so gated registers shift too.
+  enable of every clock gate (``ICGx2_ASAP7_75t_SL`` in the layout), so gated registers
+  shift too.
   It is timed on ``core_clk`` and reaches every domain through a buffer tree.
 * Shift runs at 200 MHz, with all six clock pins on one 5.0 ns clock in phase at the
   pins. The top must deliver the six clocks from one test clock with matched delay to
@@ -328,7 +332,7 @@ no memory test of its own.
 * The shift constraints leave ``scan_en`` free, so they also time the functional
   paths at 5.0 ns, which covers a capture cycle at the shift rate within each clock
   domain. Hold is checked on no crossing between clocks in either mode, and the core
-  tree is about 190 ps deeper than the lane trees at SS. A capture with several
+  tree is about 150 ps deeper than the lane trees at SS. A capture with several
   clocks pulsed together is therefore not covered across a crossing, and the patterns
   must capture one domain at a time or mask the receiving synchronizers. No capture at
   the functional rate has been timed.
@@ -369,32 +373,32 @@ measured for this position only. A different position needs new feed points from
 Workload power and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block draws 119.4 mW in the testbench's workload run (all four lanes carrying
+The block draws 117.3 mW in the testbench's workload run (all four lanes carrying
 OTU2e, functional mode, TT corner), as sign-off computes it. Sign-off adds each
 SRAM's stated power on top of the power of its Liberty view: 3.0 mW per client-buffer
 SRAM, 2.0 mW per deskew SRAM and 1.5 mW per elastic-buffer register file, 38 mW for
-the 16 macros. The SRAMs are therefore about 92 mW of the 119.4 mW, and the logic and
-clock tree about 25 mW. The SRAM views are typical only, so every SRAM figure is an
+the 16 macros. The SRAMs are therefore about 94 mW of the 117.3 mW, and the logic and
+clock tree about 24 mW. The SRAM views are typical only, so every SRAM figure is an
 estimate.
 
 ``make power-classes`` splits the same power by class of cell, with the activity file
-of the sign-off run. For run r16 it ran on a copy of the final database:
+of the sign-off run. For run r19 it ran on the final database:
 
 =====================================  =========  ==========
 Class                                  Cells      Power (mW)
 =====================================  =========  ==========
-clock buffers and inverters            4,561      6.78
-clock gates                            380        0.16
-clock nets, wire                                  1.10
-clock nets, sink pins                             3.15
-clock tree dummy loads                 163        0.04
-registers                              22,238     10.48
-combinational logic and other buffers  58,180     3.13
-hold buffers                           10,295     0.38
+clock buffers and inverters            2,904      4.99
+clock gates                            380        0.30
+clock nets, wire                                  1.06
+clock nets, sink pins                             2.85
+clock tree dummy loads                 165        0.04
+registers                              22,290     10.46
+combinational logic and other buffers  58,315     2.98
+hold buffers                           8,241      0.32
 SRAMs, Liberty                         16         54.26
 SRAMs, stated power                    16         38.00
-sum of the classes                                117.47
-sign-off                                          119.43
+sum of the classes                                115.27
+sign-off                                          117.26
 =====================================  =========  ==========
 
 The classes add up to 2.0 mW less than sign-off. The report takes the clock pins at
@@ -410,9 +414,9 @@ What the chip team should expect:
   power does not depend on activity. In r13's workload the deskew SRAMs were never
   enabled (no lane is bonded) and the client-buffer SRAMs in 5.3% of the cycles, and
   both drew their full clock power.
-* The clock tree takes 11.2 mW, and the register clock pins about 8 mW of the
+* The clock tree takes 9.2 mW, and the register clock pins about 8 mW of the
   registers' 10.5 mW.
-* The hold buffers take 0.38 mW.
+* The hold buffers take 0.32 mW.
 
 We therefore expect a slice whose clocks run to draw close to this figure at light
 traffic too. These notes give no figure for another workload. The run record of the
@@ -420,13 +424,13 @@ hold buffers and workload power (``runs/r13_hold_and_power.rst``) names the caus
 and their fixes. A clock gate at each SRAM clock pin, enabled by the macro's own
 enable, would save about 42 mW as sign-off counted it in r13. No fix has been made.
 
-At that power the static drop inside the block is 2.73% of ``VDD`` (19.1 mV, at the
+At that power the static drop inside the block is 2.70% of ``VDD`` (18.9 mV, at the
 lane 0 register file) and 2.28% of ``VSS`` (15.9 mV, at the lane 2 register file),
 against 3% per rail at sign-off. The specification gives the block the whole 3%,
 because the bumps land straight on its M9 straps and no chip grid lies between. The
-block therefore takes 91% of the chip's drop budget on ``VDD`` and 76% on ``VSS``.
+block therefore takes 90% of the chip's drop budget on ``VDD`` and 76% on ``VSS``.
 Whatever the top adds between a bump and the block's M9 must fit in the remaining
-1.9 mV on ``VDD`` and 5.1 mV on ``VSS``.
+2.1 mV on ``VDD`` and 5.1 mV on ``VSS``.
 
 Timing models
 -------------
@@ -449,8 +453,8 @@ File                     Library                 Corner
   constraints. The top must apply its own, as sign-off does on the block: 5% on cells
   and nets, and 10% on the SRAM arcs.
 * Each output has a single clock-to-output arc, from the late path, and the top reads
-  it for hold as well. Before the top's derate it is 25.0 to 40.5 ps later than the
-  flat block's early arrival at the port at SS and 14.1 to 24.8 ps later at FF, so it
+  it for hold as well. Before the top's derate it is 27.2 to 36.7 ps later than the
+  flat block's early arrival at the port at SS and 15.4 to 21.9 ps later at FF, so it
   is optimistic for hold at the receiver, and the top's early derate takes back only
   part of that. Hold at the client PHY and at the next slice's ring inputs must
   keep this margin or be timed with the netlist and SPEF.
@@ -459,19 +463,19 @@ File                     Library                 Corner
   would otherwise count it into every arc. The setup, hold and clock tree arcs are
   single values, so they do not follow the transition that the top delivers.
 
-The clock tree arcs of the models (rise, ps, no derate) are below. The models leave
-out the driving cell that the clock tables include, and their figures lie 0.6 to
-28.4 ps below the tables'.
+The clock tree arcs of the models (rise, ps, no derate) are below. The models carry
+neither the derates nor the driving cell that the clock tables include, and their
+figures lie 35.0 ps below to 5.0 ps above the tables'.
 
 =============  ==========  ==========  ==========  ==========
 Clock pin      SS min      SS max      FF min      FF max
 =============  ==========  ==========  ==========  ==========
-``core_clk``   286.9       338.7       192.3       235.5
-``lane0_clk``  102.3       130.8       70.8        93.8
-``lane1_clk``  95.8        121.8       64.6        77.3
-``lane2_clk``  94.8        120.6       63.8        76.8
-``lane3_clk``  95.0        119.9       63.7        76.0
-``ring_clk``   101.7       148.2       78.1        116.9
+``core_clk``   251.9       296.3       177.1       213.0
+``lane0_clk``  103.0       121.6       70.7        84.1
+``lane1_clk``  101.5       120.6       68.4        76.5
+``lane2_clk``  97.4        119.1       65.5        75.7
+``lane3_clk``  96.4        117.6       64.6        75.0
+``ring_clk``   128.2       159.4       88.4        112.7
 =============  ==========  ==========  ==========  ==========
 
 ``make model-compare`` is the check of the models. After ``make handoff`` it times the
@@ -482,7 +486,7 @@ constraints, and writes the differences to ``reports/model_compare_slow.txt`` an
 either side, and reports the differences without judging them. Every clock insertion
 figure of the flat block is the model's times 0.95 (early) or 1.05 (late) to 0.1 ps,
 which is how we know that the models carry no derate. Every setup, hold and late
-output arc of the model is 5.1 to 25.0 ps optimistic against the flat block over both
+output arc of the model is 5.9 to 24.1 ps optimistic against the flat block over both
 corners.
 
 What the models leave out:
@@ -500,26 +504,24 @@ Results
 -------
 
 The table gives sign-off (``make signoff``, which runs ``signoff run`` on the final
-database) and the project's reports on the same database. Every item passed except
-the flop clock pin slew, which failed on one pin of 22,238. Sign-off also checks its
-recorded figures against the last signed-off run, and the wire length (547,635 um
-against r13's 526,297 um) moved by 4.1%, beyond the 2% that the record allows. The
-new netlist placed differently and carries more hold buffers. Every other recorded
-figure stayed within 2%.
+database) and the project's reports on the same database. Every item passed, and the
+sign-off run gave SIGNOFF PASS with the release bars. Its recorded figures
+(``runs/signoff.csv``, written on r16) were all met within the 2% that the record
+allows.
 
 ===================================  ==========================  ===========================
 Item                                 Limit                       Result
 ===================================  ==========================  ===========================
-setup, ``func`` and ``shift``        0 ps, at SS, TT and FF      +17.2 ps (``func``, SS)
-hold, ``func`` and ``shift``         0 ps, at SS, TT and FF      +8.5 ps (FF)
-client output setup, hold            0 ps                        +229.6 ps SS, +47.4 ps FF
-``core_clk`` insertion, skew         350 ps, 80 ps               339.9 ps, 36.1 ps (SS)
-lane clock insertion, skew           350 ps, 80 ps               150.5 ps, 23.0 ps (SS)
-Gray pointer buses                   500 ps, spread 200 ps       149.7 ps, 33.7 ps (SS)
-flop clock pin slew                  60 ps at TT                 78.3 ps, failed (one pin)
-signal slew                          320 ps                      248 ps (SS)
-static IR drop                       3% per rail                 2.73% VDD, 2.28% VSS
-workload power                                                   119.4 mW (TT)
+setup, ``func`` and ``shift``        0 ps, at SS, TT and FF      +24.1 ps (``func``, SS)
+hold, ``func`` and ``shift``         0 ps, at SS, TT and FF      +5.9 ps (FF)
+client output setup, hold            0 ps                        +223.8 ps SS, +46.8 ps FF
+``core_clk`` insertion, skew         350 ps, 80 ps (SS, OCV)     321.9 ps, 74.3 ps (SS)
+lane clock insertion, skew           350 ps, 80 ps (SS, OCV)     152.7 ps, 35.8 ps (SS)
+Gray pointer buses                   500 ps, spread 200 ps       187.8 ps, 68.8 ps (SS)
+flop clock pin slew                  60 ps at TT                 51.9 ps
+signal slew                          320 ps                      247 ps (SS)
+static IR drop                       3% per rail                 2.70% VDD, 2.28% VSS
+workload power                                                   117.3 mW (TT)
 die area                             40,720 to 40,760 um2        40,740 um2
 routing, DRC, LVS                    clean                       clean
 scan shift                           every chain                 13 of 13
@@ -528,30 +530,26 @@ scan shift                           every chain                 13 of 13
 Known limitations
 -----------------
 
-* Run r16 is not signed off. Its clock tree builder connected one ring flop
-  (``u_ring_node.data[2]$_DFF_P_``) straight to the branch net
-  ``clknet_2_3_0_ring_clk`` instead of to a leaf buffer, and its clock pin sees
-  78.3 ps of slew at TT in both modes against sign-off's 60 ps. Every other register
-  clock pin meets the limit. The flow now moves such a sink onto the nearest leaf net
-  after the tree is built (tried on the clock tree stage alone in run r17), and the
-  views must be written again from a new run from the clock tree stage. Run r13,
-  built from the RTL of commit 5f676e0, is the last database that passed.
-* The RTL has changed once since the freeze: the FC-1200 path of a channel now
-  restarts at the first word of each run, so that GFP hunts again after the channel
-  drops out.
+* The RTL has changed since the freeze only for repairs, each with its testbench
+  check: the FC-1200 path restarts at the first word of each run, the fixed stuff
+  of OPU2 and OPU3 sits at G.709's columns, the client buffer and its rate loop
+  start again with each run, LOF counts lane words, and the bonded channels take one
+  enable.
+* The core clock skew with the whole OCV spread is 74.3 ps at SS against the
+  specification's 80 ps, the smallest margin of the clock targets.
 * Repairs that add cells in the ECO stage (``ECO_ROUTE = 1``) are off in the release
   flow, because the router does not keep the untouched nets and each such ECO costs a
   whole detailed route. The release ECO mends timing only by threshold-voltage swaps,
   which keep every wire. A late fix that needs new cells therefore means a new
   detailed route. The run record of the ECO with new cells
   (``runs/r15_eco_new_cells.rst``) gives its time and memory. For comparison, the
-  whole detailed route took 1 h 2 min at twelve threads and 35.3 GB.
+  whole detailed route of r19 took 40 min at twelve threads and 36.1 GB.
 * The SRAMs have no layout. The GDS holds all 16 as empty cells, and DRC and LVS took
   them as black boxes at their LEF pins. Their timing views are typical only, and
   sign-off adds their stated power to the power of those views.
 * The kit has no LVS deck and no antenna rules. LVS traced the GDS's metal and vias
   to the cells' pins without extracting devices, and no antenna check ran.
-* The DRC deck ran on 84 of the die's 416 windows. Its 85,505 markers in 17 rules
+* The DRC deck ran on 84 of the die's 416 windows. Its 85,012 markers in 18 rules
   that stock blocks also break are not judged.
 * The timing models cover functional mode at SS and FF only, carry no derate and are
   optimistic for hold at the receivers of the outputs (see Timing models).
@@ -566,8 +564,8 @@ Known limitations
 * The abstract blocks every layer over the block, so no top-level net may cross it.
 * The IR result holds for the bump position given under Bumps only.
 * The constraints set no slew limit on clock paths. The worst slew in the tree is
-  119.0 ps at SS, at the input of one core tree buffer, and every flop clock pin but
-  the one above meets sign-off's 60 ps at TT.
+  74.0 ps at SS, at the input of the first ``ring_clk`` buffer, and every flop clock
+  pin meets sign-off's 60 ps at TT (51.9 ps at worst).
 
 Hand-off set
 ------------
@@ -605,8 +603,8 @@ File                                Content
 ``cbr_demap_clock_shift_fast.txt``  clock table in ``shift`` at FF
 ==================================  ==================================================================
 
-In run r16 ``make -o final handoff NUM_CORES=12`` wrote all fourteen files and passed,
-with a GDS of about 124 MB and a SPEF of about 146 MB. Both Gray reports and all four
+In run r19 ``make -o final handoff NUM_CORES=4`` wrote all fourteen files and passed,
+with a GDS of about 121 MB and a SPEF of about 142 MB. Both Gray reports and all four
 clock tables passed with the figures given above. ``make -o final model-compare
-NUM_CORES=12`` then compared both corners, and the two commands together took
-27 min.
+NUM_CORES=4`` then compared both corners, and the two commands together took 17 min
+beside the sign-off run.

@@ -587,21 +587,22 @@ After the tree builder has built the lane and ring trees, any register that it l
 a net which also feeds tree buffers is moved to the nearest leaf net below that net
 (run r17), since one such ring flop on r16 read 78.3 ps of clock slew at TT.
 
-The built trees in func mode (r13, extracted, ``make clock-report``; shift mode gives
-the same figures):
+The built trees in func mode (r19, extracted, ``make clock-report``; shift mode gives
+the same figures). Each range runs from the earliest early arrival to the latest late
+arrival with the constraints' derates and driving cells, and the skew is its width:
 
 ==============  =======  ==================  =========  ==================  =========
 Clock           Sinks    Insertion at SS     Skew, SS   Insertion at FF     Skew, FF
 ==============  =======  ==================  =========  ==================  =========
-``core_clk``    20,104   291.2 to 320.3 ps   29.1 ps    193.4 to 221.0 ps   27.5 ps
-``lane0_clk``   436      122.7 to 138.8 ps   16.1 ps    75.6 to 83.4 ps     7.8 ps
-``lane1_clk``   436      123.3 to 165.5 ps   42.2 ps    77.3 to 96.6 ps     19.3 ps
-``lane2_clk``   436      121.2 to 136.7 ps   15.5 ps    74.9 to 82.4 ps     7.5 ps
-``lane3_clk``   436      118.4 to 137.1 ps   18.7 ps    73.5 to 82.7 ps     9.2 ps
-``ring_clk``    410      159.6 to 170.8 ps   11.2 ps    99.9 to 112.3 ps    12.4 ps
+``core_clk``    20,108   247.6 to 321.9 ps   74.3 ps    172.1 to 228.5 ps   56.4 ps
+``lane0_clk``   448      117.8 to 150.7 ps   33.0 ps    74.5 to 96.6 ps     22.2 ps
+``lane1_clk``   448      118.8 to 152.7 ps   33.8 ps    74.1 to 94.3 ps     20.2 ps
+``lane2_clk``   448      111.5 to 147.3 ps   35.8 ps    69.7 to 88.0 ps     18.3 ps
+``lane3_clk``   448      110.2 to 145.4 ps   35.1 ps    68.8 to 88.6 ps     19.8 ps
+``ring_clk``    410      146.0 to 194.4 ps   48.4 ps    92.3 to 127.6 ps    35.3 ps
 ==============  =======  ==================  =========  ==================  =========
 
-The 16 core SRAM clock pins see 299 to 313 ps at SS.
+The 16 core SRAM clock pins see 255 to 313 ps at SS.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1100,8 +1101,9 @@ Known weaknesses:
   word for the timing of this run, which the wrapper checks, not by construction.
 * No run has a loss of frame on an FC-1200 lane without a reset. It drops the
   channel out as the lane reset of ``resets_all`` does, and takes the same restart.
-* The runs take 29.5 s of simulation, but up to 41.6 s on a heavily loaded machine,
-  over the 40 s that sign-off asks of them together.
+* The runs took 29.0 s of simulation in the release run of r19, but a heavily loaded
+  machine can push them over the 40 s that sign-off asks of them together (41.6 s
+  once, with the runs of f734515).
 * The bonded justification counters and REALIGN_COUNT are checked against lower
   bounds, not exact counts.
 * The reads cut by a core reset and the release of lane 3 with its FAS word on the
@@ -1115,7 +1117,8 @@ Known weaknesses:
   netlists of r06, r10 and r12 (22 of 22 items, the eleven runs before
   ``reset_sweep``) and of r13 (24 of 24, all twelve runs), each run from three random
   starts and from all ones, and on the r08 clock tree netlist. It holds ``scan_en``
-  at 0. On r16, built from the RTL change of f734515, it passed 24 of 24.
+  at 0. On r16 (RTL of f734515) and on r19 (the repaired RTL of 2d85989) it passed
+  24 of 24.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.

@@ -15,7 +15,10 @@ rebuilt r12's database exactly and passed sign-off with that file compared. r14 
 design at ``CHANNEL_WIDTH`` 16 and stopped there, so its instances are synthesized cells. For r15
 the timing figures are the ECO's own before its repair, and DRC is the router's count when it
 stopped. Every run before r16 was made before the RTL change of f734515. r16's figures are
-sign-off's, which failed only on the clock slew of one ring flop.
+sign-off's, which failed only on the clock slew of one ring flop. r18 stopped at the clock
+tree, with the flow's setup estimate from the clock script (placement parasitics). r19 is
+built from the repaired RTL of 2d85989, and its figures are sign-off's (instances: 92,295
+logic cells, 6,078 taps and 16 macros).
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -39,4 +42,5 @@ r15    16ef822   ECO detailed route,    +20.1       0.0         +8.2    n/a     
 r16    f734515   whole sign-off, FAIL   +17.2       0.0         +8.5    0         0       101,911 / 39,849 core          r16_release_candidate.rst
 r17    (trial)   clock tree only        n/a         n/a         n/a     n/a       n/a     r16's placement                r17_branch_sinks_trial.rst
 r18    837568b   clock tree (trial)     +1.8        0.0         n/a     n/a       n/a     its own placement              r18_clock_gate_drive.rst
+r19    2d85989   sign-off PASS          +24.1       0.0         +5.9    0         0       98,389 / 39,849 core           r19_new_layout.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
