@@ -1145,7 +1145,9 @@ for the shared part of the tree. The script fails where the insertion delay of
 ``core_clk`` or a lane clock is over 350 ps or its skew over 80 ps. The constraints set no clock-path slew limit, so the
 worst tree slew is reported and not judged. On the routed r06 database, whose tree
 is the stock one, it failed as it should (``core_clk`` 330.1 to 409.0 ps at SS), and
-the worst tree slew was 99.5 ps at the root buffer.
+the worst tree slew was 99.5 ps at the root buffer. Judged on early and late arrivals,
+it failed again on the clock tree database of the r18 trial with the RTL's clock gates
+(``core_clk`` insertion delay 382.7 ps and skew 82.1 ps at SS, placement parasitics).
 
 The east-edge hold case of the design review (S3) is covered by sign-off's own port
 timing. The output delay of ``chan*`` counts from the mean core clock arrival at the

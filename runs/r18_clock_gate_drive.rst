@@ -31,6 +31,12 @@ The worst clock pin at SS sat 382.7 ps late, behind three pad buffers
      16   24.9   31.7   27.1  369.0 ^ clkbuf_core_460/Y (BUFx12_ASAP7_75t_SL)
                 51.1   13.7  382.7 ^ ...g_slot[1].word[22]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
+``make clock-report`` failed on this tree, as the new judgement should::
+
+    FAIL: core_clk insertion delay 382.7 ps at slow, over 350 ps
+    FAIL: core_clk skew 82.1 ps at slow, over 80 ps
+    CLOCK TREE FAIL in func at the slow corner
+
 Every one of the 20,104 sinks had at least one pad buffer above it, and most had three to
 five. The 372 clock gates of the RTL are ``ICGx1_ASAP7_75t_R``, and they took 40 to 73 ps
 (42.6 ps on average) from clock to gated clock, against about 29 ps for the middle buffer
