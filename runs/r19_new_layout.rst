@@ -44,7 +44,7 @@ ECO                        14 min      setup +24.1 ps, hold +6.7 ps extracted, n
                                        swapped
 final, GDS                 6 min
 whole sign-off             18 min      first run: clocks failed on the two stale pending rows
-project reports            13 min      all passed
+project reports            14 min      all passed (17 min and all passed in the release run)
 hand-off, model check      17 min      all 14 files, both corners compared
 =========================  ==========  =======================================================
 
