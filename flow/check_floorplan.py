@@ -275,9 +275,11 @@ def clock_of(inst):
     return None
 
 
+# A chain that ends far from its scan output pin reaches it through a string of repair buffers (nine on one lane
+# chain of r19 at global placement), so the walk allows many more stages than a chain ever needs between flops.
 def next_links(net, inverted=0, depth=0):
     links = []
-    if net is None or depth > 8:
+    if net is None or depth > 64:
         return links
     for bterm in net.getBTerms():
         if re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):
