@@ -102,18 +102,22 @@ if {[info exists srams()]} {
 
 # LATENCY AND SKEW
 
-# A group's span runs from its earliest early arrival to its latest late arrival.
-proc span {pairs} {
-  if {![llength $pairs]} {
-    return "-"
-  }
+# A group's bounds are its earliest early arrival and its latest late arrival.
+proc bounds {pairs} {
   set early {}
   set late {}
   foreach pair $pairs {
     lappend early [lindex $pair 0]
     lappend late [lindex $pair 1]
   }
-  return [format "%.0f-%.0f" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+proc span {pairs} {
+  if {![llength $pairs]} {
+    return "-"
+  }
+  return [format "%.0f-%.0f" {*}[bounds $pairs]]
 }
 
 set corner $::env(CORNERS)
@@ -157,14 +161,7 @@ foreach clock [lsort $clocks] {
     lappend problems "$clock reaches no register or SRAM clock pin"
     continue
   }
-  set early {}
-  set late {}
-  foreach pair $all {
-    lappend early [lindex $pair 0]
-    lappend late [lindex $pair 1]
-  }
-  set low [tcl::mathfunc::min {*}$early]
-  set high [tcl::mathfunc::max {*}$late]
+  lassign [bounds $all] low high
   puts $report [format "%-10s %-6s %6d %9.1f %9.1f %8.1f %10s %10s %10s" $clock $corner [llength $all] $low $high \
     [expr {$high - $low}] [span $free] [span $gated] [span $sram]]
   if {[regexp {^(core|lane[0-3])_clk$} $clock]} {

@@ -1435,16 +1435,9 @@ module cbr_demap_tb;
 
   // CUT RUN
 
-  // With +cut lane 1 is reset for 16 of its own cycles in mid-run and
-  // replays its file, and channel 1 must start a new run in an empty buffer.
-  // With CHANNEL_WIDTH = 16 the cut run can end inside a 32-bit word, whose
-  // first half the new run must not inherit. The sign-off runs cannot hold
-  // this, because their lanes at 1 ns overflow the FC-1200 FIFO at that
-  // width, so only make bench-extra runs it.
-  task automatic cut_client_run();
-    int lane;
-
-    lane = 1;
+  // The lane is reset for 16 of its own cycles in mid-run and replays its
+  // file from the start, and its channel is watched for the restart.
+  task automatic cut_lane_run(input int lane);
     arm_restart_channels(4'(1 << lane));
     watch_restart(lane, RESTART_UNKNOWN);
     wait_lane_edge(lane);
@@ -1455,6 +1448,19 @@ module cbr_demap_tb;
     #(16.0 * lane_period[lane]);
     lane_rst_n[lane] = 1'b1;
     restart_dropout[lane] = dropout_after(lane);
+  endtask
+
+  // With +cut lane 1 is reset for 16 of its own cycles in mid-run and
+  // replays its file, and channel 1 must start a new run in an empty buffer.
+  // With CHANNEL_WIDTH = 16 the cut run can end inside a 32-bit word, whose
+  // first half the new run must not inherit. The sign-off runs cannot hold
+  // this, because their lanes at 1 ns overflow the FC-1200 FIFO at that
+  // width, so only make bench-extra runs it.
+  task automatic cut_client_run();
+    int lane;
+
+    lane = 1;
+    cut_lane_run(lane);
 
     // the lane hunts at 1 ns, and slows down before its channel starts
     lane_fast_from[lane] = lane_first[lane];
@@ -1541,16 +1547,7 @@ module cbr_demap_tb;
     int lane;
 
     lane = 1;
-    arm_restart_channels(4'(1 << lane));
-    watch_restart(lane, RESTART_UNKNOWN);
-    wait_lane_edge(lane);
-    #(0.3 * lane_period[lane]);
-    lane_rst_n[lane] = 1'b0;
-    jump_word[lane] = lane_first[lane];
-    jump_count[lane]++;
-    #(16.0 * lane_period[lane]);
-    lane_rst_n[lane] = 1'b1;
-    restart_dropout[lane] = dropout_after(lane);
+    cut_lane_run(lane);
     check_outage_status(lane);
 
     wait (lane_index[lane] >= in_frame_word[lane] + 200);
