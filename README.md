@@ -4,7 +4,7 @@
 
 <img src="runs/r19_layout.png" alt="final database, run r19" width="240">
 
-The design is signed off, and this is release 1.0. Run r19 is `make signoff NUM_CORES=12` from a clean checkout of commit 2d85989, the RTL repaired for the G.709 fixed-stuff columns, the client buffer's restart with each run, LOF timing and one enable for the bonded channels. Its release run, in the same checkout at commit 4599f9b (same RTL, constraints, flow and sign-off configuration, with the stale clock-slew rows of `signoff/pending` removed), gave **SIGNOFF PASS** with the release bars, and every project report and the hand-off set passed. See `runs/r19_new_layout.rst`. The commits after 4599f9b change documents, run records and the CI floorplan check only. No ECO script or metal patch was written for an earlier layout, so none is kept beside the flow: the ECO stage of the flow (threshold-voltage swaps on the routed database) ran on r19 and swapped no cell.
+The design is signed off, and this is release 1.0. Run r19 is `make signoff NUM_CORES=12` from a clean checkout of commit 2d85989, the RTL repaired for the G.709 fixed-stuff columns, the client buffer's restart with each run, LOF timing and one enable for the bonded channels. Its release run, in the same checkout at commit 4599f9b (same RTL, constraints, flow and sign-off configuration, with the stale clock-slew rows of `signoff/pending` removed), gave **SIGNOFF PASS** with the release bars, and every project report and the hand-off set passed. See `runs/r19_new_layout.rst`. The commits after 4599f9b change documents, run records and the CI floorplan check, and factor one repeated testbench step and one step of the clock script; the bench, `make bench-extra` and the clock report of r19 gave the same results after that. `signoff/pending` and `tb/pending` hold no row, since nothing misses. No ECO script or metal patch was written for an earlier layout, so none is kept beside the flow: the ECO stage of the flow (threshold-voltage swaps on the routed database) ran on r19 and swapped no cell.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures are r19's (commit 2d85989, release run at 4599f9b) unless the row names 
 | testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 29.0 s of simulation in the release run; `make bench-extra` 6 of 6 |
 | coverage | 90% of lines and branches | 99.36% of lines, 99.47% of branches |
 | mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 |
-| CI | about 20 minutes | 13.7 min: `.ci/run` in a clean clone of 5c63242 with an empty HOME, 7 steps passed in 823 s |
+| CI | about 20 minutes | 12.9 min: `.ci/run` in a clean clone of f2bb457 with an empty HOME, 7 steps passed in 776 s |
 
 Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.8 times the size estimate, because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown. The insertion delay is judged on the late arrival with the constraints' 5% derates and driving cells, and the skew from the earliest early arrival to it, with no credit for the common part of the tree (`make clock-report`).
 
@@ -55,7 +55,7 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, `make bench-extra`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own. In a clean clone of 5c63242 with an empty HOME it passed in 823 s: the function group took 621 s (model check 3 s, bench with coverage and mutants 307 s, `make bench-extra` 281 s, four-state 30 s) and the flow group 823 s (synthesis to global placement 640 s, then its checks 84 s beside `signoff run --early` 183 s). The flow group sets the time.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, `make bench-extra`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own. In a clean clone of f2bb457 with an empty HOME it passed in 776 s: the function group took 600 s (model check 4 s, bench with coverage and mutants 298 s, `make bench-extra` 271 s, four-state 27 s) and the flow group 776 s (synthesis to global placement 619 s, then its checks 75 s beside `signoff run --early` 157 s). The flow group sets the time.
 
 ## Building
 
