@@ -889,6 +889,20 @@ module cbr_demap_tb;
                      reply[0], reply[1], reply[2], reply[3], reply[4]));
   endtask
 
+  // Ring reset leaves every configuration register at its reset value, 00.
+  task automatic check_configuration_reset(input string when);
+    expect_register(CTRL_ADDRESS, 8'h00, 8'hFF, $sformatf("CTRL %s", when));
+    expect_register(LANE_EN_ADDRESS, 8'h00, 8'hFF, $sformatf("LANE_EN %s", when));
+    expect_register(CHAN_EN_ADDRESS, 8'h00, 8'hFF, $sformatf("CHAN_EN %s", when));
+    for (int channel = 0; channel < 4; channel++) begin
+      expect_register(channel_config(channel, CHAN_CFG), 8'h00, 8'hFF, $sformatf("channel %0d CHAN_CFG %s", channel, when));
+      for (int offset = 0; offset < 3; offset++)
+        expect_register(channel_config(channel, NOMINAL + offset), 8'h00, 8'hFF,
+                        $sformatf("channel %0d NOMINAL byte %0d %s", channel, offset, when));
+      expect_register(channel_config(channel, LOOP_GAIN), 8'h00, 8'hFF, $sformatf("channel %0d LOOP_GAIN %s", channel, when));
+    end
+  endtask
+
   task automatic bring_up();
     lane_rst_n = 4'h0;
     core_rst_n = 1'b0;
@@ -1588,6 +1602,7 @@ module cbr_demap_tb;
     ring_idle(20);
     if (ring.replies.size() != 0)
       fail("the read cut by ring reset was answered");
+    check_configuration_reset("after ring reset alone");
   endtask
 
   // ALL RESETS TOGETHER
@@ -1647,6 +1662,7 @@ module cbr_demap_tb;
         release_ring_with_id_read();
       end
     join
+    check_configuration_reset("after the resets together");
     program_device(lanes_used);
     wait_words(4'hF, minimum_after_resync, "before the output resumed after the resets");
 
@@ -1668,6 +1684,10 @@ module cbr_demap_tb;
     read_after_reset(channel_status(3, CHAN_STATUS));
     lane_slow = 4'h0;
     wait_words(4'hF, minimum_after_resync, "before the output resumed after the core reset");
+
+    // GFP hunts afresh after the core reset, and a hunt counts no header error.
+    for (int channel = 0; channel < 4; channel++)
+      check_hec_errors(channel);
 
     // Lane 3 alone. The files of the other lanes may end meanwhile, which
     // their checkers allow.
@@ -1704,6 +1724,11 @@ module cbr_demap_tb;
     wait_words(4'h4, minimum_after_resync, "before channel 2 resumed after GFP left SYNC");
     check_new_run_settled(2, 2000);
     check_hec_errors(2);
+
+    // Lane 3 was replayed, and its channel hunted afresh at its restart.
+    // Lanes 0 and 1 drive 0 after their files end, which their channels can
+    // count as an errored header, so they are not judged here.
+    check_hec_errors(3);
     check_minimum_words(minimum_words);
   endtask
 
