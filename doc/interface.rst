@@ -209,6 +209,10 @@ Delineation has three states.
 * In PRESYNC and in SYNC an errored core header (a cHEC mismatch, or a PLI other
   than 0 and 8796) returns to HUNT and counts in GFP_HEC_ERR_COUNT.
 
+Delineation is in HUNT after a core reset and while the channel is disabled, and it
+returns to HUNT at the first word of each new run of the channel (Start rules). A
+hunt counts no header error.
+
 The x^43 history is unknown after a hunt, until the payload area of one client frame
 has passed the descrambler. A frame is delivered only when that has happened before
 its header is checked in PRESYNC or SYNC.

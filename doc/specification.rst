@@ -762,11 +762,16 @@ resets_alone  stm64_jc         two core and three lane resets at minimum length,
                                at different points of a pointer transfer, each
                                with a read right after it, the second core reset
                                with ``scan_mode`` = 1, and a ring reset with a
-                               packet in its first cycle
+                               packet in its first cycle, after which every
+                               configuration register reads 00
 resets_all    workload         while every channel delivers FC-1200, all resets    pass
                                together, then a core reset alone and a reset of
                                lane 3 alone for their minimum length at 346.8
-                               MHz, with exact data after each
+                               MHz, with exact data after each. Every
+                               configuration register reads 00 after the resets
+                               together, and GFP_HEC_ERR_COUNT reads 0 after the
+                               core reset alone and on channel 3 after its lane
+                               reset
 ring          stm64_jc         register classes, refusals, 02 from a lane or core  pass
                                in reset, malformed frames, packets around ring
                                reset, two register reads back to back, overhead
@@ -1032,6 +1037,44 @@ An output gearbox cleared only by reset and disable passed, because every GFP fr
 71,808 bits, a whole number of words at either width, so the gearbox is empty when GFP
 leaves SYNC in this run.
 
+Two checks hold reset values that the data compare cannot see. Bring-up writes every
+configuration field, so a field that ring reset leaves alone changes no output. After
+the ring reset of ``resets_alone`` and after the resets together of ``resets_all``,
+CTRL, LANE_EN, CHAN_EN and each channel's CHAN_CFG, NOMINAL and LOOP_GAIN must
+therefore read 00 before they are written again. Only ``resets_all`` has a ring reset
+while a CHAN_CFG holds a value other than 00 (FC-1200). Each restart makes GFP hunt,
+and a hunt counts no header error, so in ``resets_all`` GFP_HEC_ERR_COUNT must read 0
+on every channel once the output has resumed after the core reset alone, and on
+channel 3 after its lane reset. Channels 0 and 1 are not judged at the end of the run,
+because lanes 0 and 1 drive 0 after their files end, which a channel in SYNC can count
+as an errored header.
+
+On scratch copies of the RTL with one fault planted, these checks failed:
+
+* CHAN_CFG that ring reset does not clear::
+
+      BENCH FAIL resets_all: channel 0 CHAN_CFG after the resets together: register 080 reads 01, expected 00 under mask ff at 10146.1 ns
+
+* NOMINAL that ring reset does not clear, in both runs::
+
+      BENCH FAIL resets_alone: channel 0 NOMINAL byte 0 after ring reset alone: register 081 reads af, expected 00 under mask ff at 50391.1 ns
+
+* GFP delineation whose state a core reset, a disable or a restart does not return to
+  HUNT. It stays in SYNC with its header position cleared, so the first word of the
+  new run is checked as a header, fails and is counted::
+
+      BENCH FAIL resets_all: channel 0 GFP_HEC_ERR_COUNT reads 1 without a disturbance at 30636.1 ns
+
+  Without the check after the core reset, the check at the end failed::
+
+      BENCH FAIL resets_all: channel 3 GFP_HEC_ERR_COUNT reads 2 without a disturbance at 49246.1 ns
+
+The same delineation fault also holds CHAN_STATUS bit 1 at 1 from the reset or
+disable until the first word of the new run, which no run reads. With both checks in,
+``signoff run --only lock,design,bench,coverage,mutants`` on commit f7794f0 passed
+20 of 20 bench items with 18.7 s of simulation, 1,237 of 1,245 lines, 559 of 562
+branches, and 29 of 30 and 18 of 20 mutants, the three survivors listed above.
+
 ``make bench-extra`` builds two more benches with Verilator and runs what sign-off
 cannot hold. The first holds the ``bonded_enable_tb`` wrapper at 32 bits. The second
 holds ``cut_word_tb`` with the design at ``CHANNEL_WIDTH`` = 16, set through the
@@ -1090,6 +1133,10 @@ Known weaknesses:
   allows.
 * The ring resets of ``reset_sweep`` cut packets whose node upstream is in reset
   too. Packets that start during a ring reset are sent only in ``ring``.
+* The reset value of a client field other than STM-64 is read only after the resets
+  together of ``resets_all``, not after a ring reset alone. GFP delineation that keeps
+  SYNC through a reset shows only in GFP_HEC_ERR_COUNT, and only where the first word
+  of the new run is not a header.
 * The ECO stage mends setup and hold by threshold-voltage swaps only. Its repairs with
   new cells (``ECO_ROUTE = 1``) make the router lay every net again, a whole detailed
   route of about 38 GB, and on r13's database both attempts stopped with DRT-1231 at
