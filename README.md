@@ -55,7 +55,7 @@ The project needs the machine's installed `signoff` command (the project's sign-
 
     make ci
 
-This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, `make bench-extra`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own. In a clean clone of f2bb457 with an empty HOME it passed in 776 s: the function group took 600 s (model check 4 s, bench with coverage and mutants 298 s, `make bench-extra` 271 s, four-state 27 s) and the flow group 776 s (synthesis to global placement 619 s, then its checks 75 s beside `signoff run --early` 157 s). The flow group sets the time.
+This runs the model self-test and case check, `signoff run signoff/cbr_demap.toml --only lock,design,bench,coverage,mutants`, `make bench-extra`, the four-state simulation, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections, floorplan and scan targets), and `signoff run --early` on the placed database. `.ci/run` installs what the steps need and runs them in two groups side by side (the function steps, and the flow with its checks), each step with a log of its own. In a clean clone of 9d35956 with an empty HOME it passed in 673 s: the function group took 477 s (model check 2 s, bench with coverage and mutants 260 s, `make bench-extra` 195 s, four-state 20 s) and the flow group 673 s (synthesis to global placement 519 s, then its checks 68 s beside `signoff run --early` 154 s). The flow group sets the time.
 
 ## Building
 
