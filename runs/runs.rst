@@ -18,7 +18,9 @@ stopped. Every run before r16 was made before the RTL change of f734515. r16's f
 sign-off's, which failed only on the clock slew of one ring flop. r18 stopped at the clock
 tree, with the flow's setup estimate from the clock script (placement parasitics). r19 is
 built from the repaired RTL of 2d85989, and its figures are sign-off's (instances: 92,295
-logic cells, 6,078 taps and 16 macros).
+logic cells, 6,078 taps and 16 macros). r20 is the same command from a clean checkout of
+d5fb0b4, whose testbench holds new reset-value checks, and it repeated r19's database and
+every sign-off figure.
 
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================
 run    commit    stage reached          WNS (ps)    TNS (ps)    hold    overflow  DRC     instances / area (um2)         record
@@ -43,4 +45,5 @@ r16    f734515   whole sign-off, FAIL   +17.2       0.0         +8.5    0       
 r17    (trial)   clock tree only        n/a         n/a         n/a     n/a       n/a     r16's placement                r17_branch_sinks_trial.rst
 r18    837568b   clock tree (trial)     +1.8        0.0         n/a     n/a       n/a     its own placement              r18_clock_gate_drive.rst
 r19    2d85989   sign-off PASS          +24.1       0.0         +5.9    0         0       98,389 / 39,849 core           r19_new_layout.rst
+r20    d5fb0b4   sign-off PASS          +24.1       0.0         +5.9    0         0       98,389 / 39,849 core           r20_bench_reset_checks.rst
 =====  ========  =====================  ==========  ==========  ======  ========  ======  =============================  =======================

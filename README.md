@@ -4,7 +4,7 @@
 
 <img src="runs/r19_layout.png" alt="final database, run r19" width="240">
 
-The design is signed off, and this is release 1.0. Run r19 is `make signoff NUM_CORES=12` from a clean checkout of commit 2d85989, the RTL repaired for the G.709 fixed-stuff columns, the client buffer's restart with each run, LOF timing and one enable for the bonded channels. Its release run, in the same checkout at commit 4599f9b (same RTL, constraints, flow and sign-off configuration, with the stale clock-slew rows of `signoff/pending` removed), gave **SIGNOFF PASS** with the release bars, and every project report and the hand-off set passed. See `runs/r19_new_layout.rst`. The commits after 4599f9b change documents, run records and the CI floorplan check, factor one repeated testbench step and one step of the clock script, and add reset-value checks to two bench runs (configuration registers after ring reset, GFP header errors after each restart); the bench, `make bench-extra` and the clock report of r19 gave the same results after that, with the RTL unchanged. `signoff/pending` and `tb/pending` hold no row, since nothing misses. No ECO script or metal patch was written for an earlier layout, so none is kept beside the flow: the ECO stage of the flow (threshold-voltage swaps on the routed database) ran on r19 and swapped no cell.
+The design is signed off, and this is release 1.0. Run r19 is `make signoff NUM_CORES=12` from a clean checkout of commit 2d85989, the RTL repaired for the G.709 fixed-stuff columns, the client buffer's restart with each run, LOF timing and one enable for the bonded channels. Its release run, in the same checkout at commit 4599f9b (same RTL, constraints, flow and sign-off configuration, with the stale clock-slew rows of `signoff/pending` removed), gave **SIGNOFF PASS** with the release bars, and every project report and the hand-off set passed. See `runs/r19_new_layout.rst`. The commits after 4599f9b change documents, run records and the CI floorplan check, factor one repeated testbench step and one step of the clock script, and add reset-value checks to two bench runs (configuration registers after ring reset, GFP header errors after each restart); the bench, `make bench-extra` and the clock report of r19 gave the same results after that, with the RTL unchanged. Run r20, `make signoff NUM_CORES=12` from a clean checkout of d5fb0b4, rebuilt r19's database with every sign-off figure the same, and gave SIGNOFF PASS with gate-level simulation of the new checks 24 of 24 (`runs/r20_bench_reset_checks.rst`). `signoff/pending` and `tb/pending` hold no row, since nothing misses. No ECO script or metal patch was written for an earlier layout, so none is kept beside the flow: the ECO stage of the flow (threshold-voltage swaps on the routed database) ran on r19 and swapped no cell.
 
 ## Targets and results
 
