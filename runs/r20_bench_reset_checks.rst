@@ -24,7 +24,6 @@ Sign-off
 
 ``signoff run signoff/cbr_demap.toml -D build=build --release``::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  bench        20 of 20 items passed, 87 s
     PASS  gatesim      24 of 24 items passed, 667 s
     PASS  slack        36 of 36 items passed, 291 s
@@ -32,8 +31,8 @@ Sign-off
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS cbr_demap: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The clone lay outside the workspace that holds the kept limits, so sign-off compared no
-limit file with them, as in CI. The limits it judged are the committed
+Its lock check was not applicable (N/A). The clone lay outside the workspace that holds
+the kept limits, so sign-off compared no limit file with them, as in CI. The limits it judged are the committed
 ``signoff/cbr_demap.limits.toml``, unchanged since r19's release run, which did compare
 them.
 
