@@ -26,13 +26,13 @@ Figures are r19's (commit 2d85989, release run at 4599f9b) unless the row names 
 | static IR drop | at most 3% per rail | 2.70% VDD (18.9 mV), 2.28% VSS (15.9 mV) |
 | power | estimate 60 to 80 mW | 117.3 mW on the workload at TT; sign-off adds each SRAM's stated power to its Liberty power, so the SRAMs are 93.7 mW |
 | DRC, LVS, router rules | clean | pass (the deck's 85,012 markers in rules that stock blocks also break are not judged) |
-| gate-level simulation | every bench run on both netlists | 24 of 24, each run from three random starts and from all ones |
+| gate-level simulation | every bench run on both netlists | 24 of 24, each run from three random starts and from all ones; 24 of 24 again on r20 (d5fb0b4) with the reset-value checks |
 | size | about 52,000 placed instances (estimate), ceiling 104,000 | 81,411 synthesized cells, 92,295 logic cells on the final database; 16 bits would give 100,254 (r14) |
 | throughput | bench_accept_pct at least 30.5 | 30.82 |
-| testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 29.0 s of simulation in the release run; `make bench-extra` 6 of 6 |
+| testbench | every run passes, all runs under 40 s | 12 of 12 runs pass, 29.0 s of simulation in the release run; with the reset-value checks 12 of 12 in 18.7 s (`make bench` at f7794f0) and 18.9 s (r20); `make bench-extra` 6 of 6 |
 | coverage | 90% of lines and branches | 99.36% of lines, 99.47% of branches |
 | mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 18 of 20 |
-| CI | about 20 minutes | 12.9 min: `.ci/run` in a clean clone of f2bb457 with an empty HOME, 7 steps passed in 776 s |
+| CI | about 20 minutes | 11.2 min: `.ci/run` in a clean clone of 9d35956 with an empty HOME, 7 steps passed in 673 s |
 
 Figures that involve the SRAMs rest on their typical-only abstract views and are estimates. The design is 1.8 times the size estimate, because the estimate left out the FC-1200 expansion chain in all four channels and the three overhead banks per channel; `runs/r02_fc_shrink.rst` gives the breakdown. The insertion delay is judged on the late arrival with the constraints' 5% derates and driving cells, and the skew from the earliest early arrival to it, with no credit for the common part of the tree (`make clock-report`).
 
@@ -45,6 +45,7 @@ Open:
 * Repairs that need new cells in the ECO stage (`ECO_ROUTE=1`) are off in the release flow. Each such ECO makes the router lay every net again (a whole detailed route at about 38 GB), and on r13's database both attempts stopped with DRT-1231 in the third pass (run r15, `runs/r15_eco_new_cells.rst`).
 * The timing models carry no derate, and their single clock-to-output arc is optimistic for hold at the receiver (`doc/integration.rst`).
 * The core clock skew with the whole OCV spread is 74.3 ps against 80 ps, the smallest margin of the clock targets.
+* GFP delineation that keeps SYNC through a reset shows only as one extra count in GFP_HEC_ERR_COUNT. It also holds CHAN_STATUS bit 1 at 1 until the first word of the new run, and no run reads that bit then.
 * The cut inside a 32-bit word at `CHANNEL_WIDTH` 16 is tried with a lane reset only, not with five errored FAS words, and the output gearbox held empty while GFP is out of SYNC makes no difference that a run can see, because every GFP frame is a whole number of words (the specification's Verification section).
 
 ## Tools
