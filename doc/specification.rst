@@ -1041,8 +1041,7 @@ Two checks hold reset values that the data compare cannot see. Bring-up writes e
 configuration field, so a field that ring reset leaves alone changes no output. After
 the ring reset of ``resets_alone`` and after the resets together of ``resets_all``,
 CTRL, LANE_EN, CHAN_EN and each channel's CHAN_CFG, NOMINAL and LOOP_GAIN must
-therefore read 00 before they are written again. Only ``resets_all`` has a ring reset
-while a CHAN_CFG holds a value other than 00 (FC-1200). Each restart makes GFP hunt,
+therefore read 00 before they are written again. Each restart makes GFP hunt,
 and a hunt counts no header error, so in ``resets_all`` GFP_HEC_ERR_COUNT must read 0
 on every channel once the output has resumed after the core reset alone, and on
 channel 3 after its lane reset. Channels 0 and 1 are not judged at the end of the run,
@@ -1069,8 +1068,7 @@ On scratch copies of the RTL with one fault planted, these checks failed:
 
       BENCH FAIL resets_all: channel 3 GFP_HEC_ERR_COUNT reads 2 without a disturbance at 49246.1 ns
 
-The same delineation fault also holds CHAN_STATUS bit 1 at 1 from the reset or
-disable until the first word of the new run, which no run reads. With both checks in,
+With both checks in,
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit f7794f0 passed
 20 of 20 bench items with 18.7 s of simulation, 1,237 of 1,245 lines, 559 of 562
 branches, and 29 of 30 and 18 of 20 mutants, the three survivors listed above.
@@ -1134,9 +1132,12 @@ Known weaknesses:
 * The ring resets of ``reset_sweep`` cut packets whose node upstream is in reset
   too. Packets that start during a ring reset are sent only in ``ring``.
 * The reset value of a client field other than STM-64 is read only after the resets
-  together of ``resets_all``, not after a ring reset alone. GFP delineation that keeps
-  SYNC through a reset shows only in GFP_HEC_ERR_COUNT, and only where the first word
-  of the new run is not a header.
+  together of ``resets_all``, the one run with a ring reset while a channel is set to
+  FC-1200, not after a ring reset alone. GFP delineation that keeps SYNC through a
+  reset shows only in GFP_HEC_ERR_COUNT, and only where the first word of the new run
+  is not a header. From the RTL, that fault would also hold CHAN_STATUS bit 1 at 1
+  from the reset or disable until the first word of the new run, and no run reads the
+  bit then.
 * The ECO stage mends setup and hold by threshold-voltage swaps only. Its repairs with
   new cells (``ECO_ROUTE = 1``) make the router lay every net again, a whole detailed
   route of about 38 GB, and on r13's database both attempts stopped with DRT-1231 at
@@ -1165,7 +1166,8 @@ Known weaknesses:
   ``reset_sweep``) and of r13 (24 of 24, all twelve runs), each run from three random
   starts and from all ones, and on the r08 clock tree netlist. It holds ``scan_en``
   at 0. On r16 (RTL of f734515) and on r19 (the repaired RTL of 2d85989) it passed
-  24 of 24. With the reset-value checks of f7794f0 it passed 24 of 24 on r20, whose database repeats r19's.
+  24 of 24. With the reset-value checks of f7794f0 it passed 24 of 24 on r20, whose
+  database repeats r19's.
 
 The four-state simulation (``make four-state``, run in CI) plays the ``stress`` case
 in Icarus. Every reset is held for its minimum length from the first clock edge.

@@ -45,7 +45,7 @@ Open:
 * Repairs that need new cells in the ECO stage (`ECO_ROUTE=1`) are off in the release flow. Each such ECO makes the router lay every net again (a whole detailed route at about 38 GB), and on r13's database both attempts stopped with DRT-1231 in the third pass (run r15, `runs/r15_eco_new_cells.rst`).
 * The timing models carry no derate, and their single clock-to-output arc is optimistic for hold at the receiver (`doc/integration.rst`).
 * The core clock skew with the whole OCV spread is 74.3 ps against 80 ps, the smallest margin of the clock targets.
-* GFP delineation that keeps SYNC through a reset shows only as one extra count in GFP_HEC_ERR_COUNT. It also holds CHAN_STATUS bit 1 at 1 until the first word of the new run, and no run reads that bit then.
+* GFP delineation that keeps SYNC through a reset shows only as one extra count in GFP_HEC_ERR_COUNT. Read from the RTL, it would also hold CHAN_STATUS bit 1 at 1 until the first word of the new run, and no run reads that bit then.
 * The cut inside a 32-bit word at `CHANNEL_WIDTH` 16 is tried with a lane reset only, not with five errored FAS words, and the output gearbox held empty while GFP is out of SYNC makes no difference that a run can see, because every GFP frame is a whole number of words (the specification's Verification section).
 
 ## Tools
